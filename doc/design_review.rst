@@ -1,0 +1,109 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only the requirements and the plan, and who
+reported only faults they could show with a failing case. The table keeps each finding, the change it made to the
+design, and the test or run that covers it. Findings 1 to 8 come from the first review and 9 to 13 from the
+second. A high finding always has a test or run that can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ORFS has no DFT step, and ``execute_dft_plan`` skips every SDFH and SDFL (DFT-0007) because the ASAP7
+       Liberty has no test_cell group. In no_mix mode ``-max_chains 16`` applies to each clock and edge, giving 21
+       chains for three domains. DFFHQx4 (Q) swapped for SDFH (QN) inverts registers.
+     - high
+     - Stock stitcher in a named stitch stage on the placed database, reading a generated run-time copy of the SEQ
+       Liberty with test_cell groups; DFFHQx4 in DONT_USE_CELLS; ``-max_length`` chosen so that the per-domain
+       counts add to 16; the stage fails on DFT-0007 or another total.
+     - baseline stitch stage on the reduced and full CPU core (chain and stitched-flop counts in runs/)
+   * - 2
+     - Shift-mode case analysis holds scan_en at 1, which holds every clock gate's test enable at 1, and OpenSTA
+       then passes no edge through an ASAP7 ICG. A hop into a gated flop clocked 25 to 84 ps later has a hold
+       miss that the tool never sees.
+     - high
+     - Clock groups from netlist structure. The tool's session holds the mux selects and the flops' SE pins only,
+       and a chained element without a shift-mode arrival is an error (NDFT-106).
+     - Tcl test of the shift session on a gated flop; engine test of NDFT-106
+   * - 3
+     - One FLOATING list per chain loses segment boundaries, so a reorderer may put a rising flop ahead of a
+       falling one and move flops across a latch, and a trace against a floating set accepts any order.
+     - medium
+     - One SCANDEF chain per segment, START and STOP on the fixed pins, a PARTITION per clock group with MAXBITS
+       equal to the segment's count.
+     - engine SCANDEF tests; trace of the routed netlist against the SCANDEF
+   * - 4
+     - After a netlist drop, 2-opt over a FLOATING segment that mixes kept and new flops reverses kept runs, and
+       balance can force unchanged flops onto other chains.
+     - high
+     - Kept runs are ORDERED and left alone by the reorder; balance wins over chain membership; order within a
+       kept run is always kept (see 12).
+     - not built yet: restitch run on the CPU core after the cache-way drop
+   * - 5
+     - Legalization at 65% utilization moves neighbouring cells outside the change list, so a replay leaves
+       overlaps and functional timing can change.
+     - medium
+     - Earlier cells LOCKED around every legalization; a place primitive; every moved instance written to the list.
+     - Tcl replay test (dbdiff clean); CI replay of the reduced core's change list
+   * - 6
+     - Each post-route hold round needs an ECO route of 10 to 15 minutes at full size, and one SPEF read with both
+       corners loaded left fast-corner hold 6 ps off.
+     - medium
+     - Batched ECO rounds with cells locked and per-corner parasitics in separate sessions (see 13 for the round
+       count).
+     - not built yet: full-size tool flow with each ECO round timed
+   * - 7
+     - A CI configuration with one-way caches keeps about 40,000 cells and takes close to an hour to route.
+     - high
+     - The reduced configuration also shrinks the datapath, to about 5,000 cells, and keeps every clock, edge and
+       flop class.
+     - CI stage times recorded in runs/
+   * - 8
+     - Three baseline seeds, tool runs, reruns and a release set did not fit the planned machine hours.
+     - medium
+     - Baseline seeds run once for each RTL version, two lanes of 7 cores, tool reruns from kept databases.
+     - runs/ record of each full-size run with its wall time
+   * - 9
+     - Signoff's shift mode holds test_mode and scan_en, so the constant reaches every clock gate's test enable. If
+       the timer then dropped the gated flops' checks, a -10 ps hold miss at a gated flop's scan input would pass
+       signoff and the zero-delay simulation.
+     - high
+     - Signoff is documented to time registers behind a held clock gate. Each shift-mode run record counts the
+       gated flops' scan inputs among signoff's hold endpoints, and the tool's own session keeps the gates free.
+     - not run yet: endpoint count in the reduced core's shift-mode signoff report
+   * - 10
+     - An SDFH on an inverted test clock is a falling element. A DLLx1 on that inverted net is transparent while
+       the test clock is high, so an F to R crossing adds a stage that the STIL does not show.
+     - high
+     - The latch is chosen from the test-clock phase it must follow and the polarity of its own clock net (the
+       latch table in the specification).
+     - engine test of an SDFH behind a clock inverter; trace test with the wrong-phase latch
+   * - 11
+     - If the planner wrongly merges two domains into one group, the trace compares only with files the planner
+       wrote and finds a perfect match without the latch.
+     - high
+     - The trace derives each element's domain and edge from the netlist with its own code and requires a latch of
+       the right phase at every change.
+     - trace test with a missing latch between two branches of the test clock
+   * - 12
+     - Adding a cache way puts new flops at the cheapest positions with no length limit, and moving whole runs
+       cannot restore balance (150 and 500 from 300 and 350).
+     - high
+     - Length quotas when new flops are placed, runs split where balance needs it, moved flops inserted in their
+       own group's segment, F before R.
+     - not built yet: restitch run after the cache-way drop
+   * - 13
+     - A single post-route ECO round stops with fixable violations left, and a repair that reads only the fast
+       corner never selects a path at +2 ps fast and -2 ps slow.
+     - high
+     - Hold read at both corners in every pass; post-route rounds repeat until none remain or each is shown
+       unfixable, with a budget of three.
+     - not built yet: full-size tool flow with the rounds recorded

@@ -1,0 +1,611 @@
+=====================
+ndft specification
+=====================
+
+ndft stitches scan chains into a placed ASAP7 block and keeps them correct through clock-tree synthesis and
+routing. Decisions are made by a Python engine. Database access, legalization and the timer are reached through
+Tcl inside ``openroad``. The Tcl side writes a scan view of the design, the engine returns a change list, and the
+Tcl side applies it. Every edit to a database goes through a change list, so the list that is written out is
+the one that was applied.
+
+Commands
+========
+
+Every command exists as a command-line program (``bin/ndft``) and as a Tcl procedure in the ``ndft`` namespace,
+which an ORFS hook can call in its running session. The command-line form starts its own ``openroad`` process.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - stage
+     - reads
+     - writes
+   * - ``ndft stitch``
+     - placement
+     - placed database, Liberty, constraints
+     - stitched database, change list, SCANDEF, STIL, report
+   * - ``ndft reorder``
+     - after CTS
+     - database, SCANDEF, shift-mode latencies
+     - database, change list, SCANDEF, STIL, report
+   * - ``ndft fix-hold``
+     - after CTS or routing
+     - database, shift-mode slacks at both corners
+     - database, change list, report
+   * - ``ndft replay``
+     - any
+     - database, change list
+     - database
+   * - ``ndft trace``
+     - any
+     - Verilog netlist, Liberty, constraints, SCANDEF, STIL
+     - trace report; exit status 1 on any mismatch
+   * - ``ndft simgen``
+     - any
+     - STIL, Verilog netlist
+     - a Verilator testbench that loads and unloads every chain
+   * - ``ndft dbdiff``
+     - any
+     - two databases
+     - differences in instances, placement and connectivity; exit status 1 if any
+
+Command-line options:
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - commands
+     - meaning
+   * - ``--db FILE``
+     - stitch, reorder, fix-hold, replay
+     - input OpenDB database
+   * - ``--lib FILE``
+     - all but dbdiff
+     - a Liberty file; repeated, or a quoted list. ``.gz`` files are read as they are.
+   * - ``--constraints FILE``
+     - stitch, reorder, fix-hold, trace
+     - the scan constraints (Tcl, see Constraints)
+   * - ``--sdc FILE``
+     - reorder, fix-hold
+     - the block's SDC, read before the shift-mode case analysis
+   * - ``--out-dir DIR``
+     - stitch, reorder, fix-hold
+     - folder for ``changes.tcl``, ``scan.def``, ``scan.stil``, ``report.txt``, ``report.json`` and ``view.json``
+   * - ``--out-db FILE``
+     - stitch, reorder, fix-hold, replay
+     - output database; not written when the command fails
+   * - ``--changes FILE``
+     - replay
+     - change list to apply
+   * - ``--netlist FILE``, ``--top NAME``
+     - trace, simgen
+     - Verilog netlist and its top module
+   * - ``--scandef FILE``, ``--stil FILE``
+     - trace, simgen
+     - the files to compare or to generate from
+   * - ``--report FILE``
+     - trace
+     - trace report
+
+Inside ``openroad`` the same commands are ``ndft::stitch``, ``ndft::replay`` and so on, with the same options
+written with one dash (``-constraints``, ``-out_dir``). They work on the design already loaded, with its Liberty
+and SDC, and do not write a database: the hook's stage writes it.
+
+Every command reads and checks all of its inputs, and checks the whole plan, before it touches the database. On
+any error it prints one line ``ndft: error NDFT-nnn: message`` to standard error, exits with status 2 (the
+Tcl form raises a Tcl error with the same text), and writes no database and no change list. The codes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - condition
+   * - NDFT-101
+     - no scan flop can be chained
+   * - NDFT-102
+     - more chains declared than flops to chain
+   * - NDFT-103
+     - a flop that must be chained has a master that is neither a scan cell nor declared as one (unknown scan cell)
+   * - NDFT-104
+     - a lockup latch master is needed and is missing from the library or from the constraints
+   * - NDFT-105
+     - conflicting or incomplete constraints (for example a chain count that differs from the number of scan-in or
+       scan-out ports, a command given twice with different values, a required command missing, a scan-out port
+       that also drives logic, a declared scan cell whose Liberty function is not a scan multiplexer), and
+       command-line usage errors
+   * - NDFT-106
+     - a chained element has no shift-mode clock arrival
+   * - NDFT-107
+     - a scan port, the scan-enable port or the test clock is missing from the design
+   * - NDFT-108
+     - a chained flop's scan-enable pin is not driven from the scan-enable port
+   * - NDFT-109
+     - an input file cannot be read or parsed (scan view, change list, Liberty, SCANDEF, STIL, netlist)
+   * - NDFT-110
+     - a change list does not apply to the database (an unknown instance, net, pin or master, or an input
+       fingerprint that differs)
+   * - NDFT-111
+     - the plan breaks a rule of this specification (a chain length, a rising-to-falling hop, a crossing without
+       its latch), or ``openroad`` stopped without an ndft message; an internal fault that is never expected
+
+Constraints
+===========
+
+Constraints are Tcl commands in the ``ndft`` namespace, sourced by the Tcl side. Everything design-specific comes
+from them; the tool knows no design by name. Patterns use ``*`` as in OpenSTA and match instance or port names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - meaning
+   * - ``ndft::set_chain_count N``
+     - the declared number of chains, which the tester's scan channels fix
+   * - ``ndft::set_shift_period NS``
+     - shift clock period in ns (10.0 for the test blocks)
+   * - ``ndft::set_scan_ports -scan_in PATTERN -scan_out PATTERN -scan_enable PORT``
+     - scan ports; the number of scan-in ports and of scan-out ports must equal the chain count
+   * - ``ndft::set_test_clock -port PORT [-waveform {RISE FALL}]``
+     - the shift clock input, with its edges in ns inside the period (default 2.5 and 7.5)
+   * - ``ndft::set_test_mode -port PORT -value V``
+     - the test-mode port and its value in shift and capture
+   * - ``ndft::set_test_setup {PORT VALUE ...}``
+     - further inputs held during test setup and shift (for example resets held inactive)
+   * - ``ndft::set_clock_gate_test_pin PIN``
+     - the test-enable pin of clock-gating cells (ASAP7 ``ICGx*``: SE), left free in the tool's timing session
+   * - ``ndft::set_scan_cell -masters PATTERN -scan_in PIN -scan_enable PIN -output PIN``
+     - declares scan cells whose Liberty has no test_cell group. The masters must be flip-flops whose next state
+       is a multiplexer of D and the scan-in pin selected by the scan-enable pin; this is checked against Liberty.
+   * - ``ndft::set_lockup_cells -low MASTER -high MASTER``
+     - lockup latch masters: ``-low`` transparent while its clock pin is low (ASAP7 DLLx1), ``-high`` transparent
+       while it is high (DHLx1)
+   * - ``ndft::set_buffer_cell MASTER``
+     - buffer used where a scan-out port must be driven from a chain (ASAP7 BUFx2)
+   * - ``ndft::exclude -instances PATTERN -reason TEXT``
+     - flops left off every chain, with the reason that the report gives
+   * - ``ndft::set_synchronizer -instances PATTERN``
+     - synchronizer stages; left off every chain with the reason ``synchronizer``
+   * - ``ndft::set_dont_touch_policy exclude|chain``
+     - whether dont-touch flops are chained (default ``exclude``)
+   * - ``ndft::set_hold_cells PATTERN``, ``ndft::set_hold_margin NS``
+     - delay cells allowed for shift-hold repair, and the hold margin to reach (clock-tree pass)
+
+``set_chain_count``, ``set_shift_period``, ``set_scan_ports`` and ``set_test_clock`` are required. The test clock's
+edges must lie inside the period, and ``set_test_setup`` may not name the scan-enable, test-mode or test-clock
+port. In the scan view every command has a key, null when it was not given, with defaults applied;
+``set_test_setup`` is an object of port to value, and ``set_scan_cell`` and ``exclude`` are arrays.
+
+A scan flop is a flip-flop instance whose master is a scan cell. Every other sequential instance (a flip-flop
+without a scan twin, a latch, a clock-gating cell) is reported with a reason and never chained. The classes and
+their report reasons are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - instance
+   * - ``no_scan_equivalent``
+     - a flip-flop whose master is not a scan cell (ASAP7 has no scan flop with an asynchronous reset)
+   * - ``not_test_clocked``
+     - its clock pin is not reached by the test clock in shift mode
+   * - ``synchronizer``
+     - matched by ``set_synchronizer``
+   * - ``dont_touch``
+     - dont-touch, with the policy ``exclude``
+   * - ``excluded``
+     - matched by ``exclude``, followed by the reason given there
+   * - ``latch``, ``clock_gate``
+     - a functional latch or a clock-gating cell; these are never scan cells
+
+The first class that applies is reported, in the order synchronizer, excluded, dont_touch, latch, clock_gate,
+no_scan_equivalent, not_test_clocked. A flop that could be chained stops the run with NDFT-103 when its master is
+not a declared scan cell but is one in structure (its next state is a scan multiplexer), or when it has a scan
+twin among the declared scan cells (the same edge, the same reset pins, the same next state with scan enable off,
+and the same outputs). Any other flop is left off as ``no_scan_equivalent``, which is the case for ASAP7's
+DFFASRHQNx1.
+
+Scan view
+=========
+
+The scan view is a JSON file written by the Tcl side, the only input of the engine besides the constraints. Its
+coordinates are database units (``dbu_per_micron`` gives the scale), and times are ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - contents
+   * - ``format``, ``version``
+     - ``"ndft-scan-view"``, 1
+   * - ``scenes``
+     - the timer's corners in the session (``slow``, ``fast``, or ``default`` with one Liberty set)
+   * - ``design``, ``stage``, ``dbu_per_micron``
+     - top name; ``place``, ``cts`` or ``route``; the database's scale
+   * - ``input``
+     - fingerprint of the database the view was written from (``sha256`` of its canonical dump)
+   * - ``die``, ``core``
+     - boxes ``[x0, y0, x1, y1]``
+   * - ``rows``
+     - site width, row height and the row boxes
+   * - ``macros``
+     - each block instance: name, master, box
+   * - ``ports``
+     - each port: name, direction, net, use (``signal``, ``clock``, ``power`` or ``ground``; supply ports are
+       never signals in the STIL), position (the centre of its pin shapes, or null)
+   * - ``liberty``
+     - the Liberty files read, in order
+   * - ``constraints``
+     - the constraints as a JSON object, one key for each command
+   * - ``sequentials``
+     - each sequential instance: name, master, Vt flavour, location, orientation, placement status, dont-touch,
+       kind, clock pin, pins (pin name to net name), and ``arrival``: for each scene, the late arrival of the rising
+       and of the falling transition at the clock pin in ns after the test-clock edge that causes it (0 with an
+       ideal clock), null for a transition that the test clock does not reach, and null as a whole where neither
+       is reached. Presence is judged on the element's active transition, at every stage.
+   * - ``drivers``
+     - for every net named in ``sequentials`` or ``cells``: its driver as ``{"inst", "pin"}`` or ``{"port"}``, and
+       its loads, each record with its master
+   * - ``cells``
+     - every instance in the fan-in cones of the sequential clock pins, back to ports and register outputs, and
+       every instance on the nets between scan ports and their first or last sequential pin: master, pins with
+       direction, net and the timer's constant value under shift-mode case analysis (``0``, ``1`` or ``X``)
+   * - ``masters``
+     - for each master used above or named by the constraints: width, height, area (um2), and whether it is in
+       the library
+
+The fingerprint is ``sha256:<hex>`` of a canonical dump of the database: one line for each instance (name,
+master, location, orientation, status), each net (name, signal type, its pins sorted, supply nets included) and
+each port (name, direction, net), sorted by name. ``ndft dbdiff`` compares the same dumps.
+
+Clock groups
+------------
+
+The engine finds each flop's clock group from netlist structure, never from the timer alone. It walks back from
+the clock pin through buffers and inverters, through the clock pin of clock-gating cells, and through any other
+combinational cell by the one input on which its Liberty function depends once the constant pin values are
+substituted. The walk ends at a port. The group is the pair of the first pin, counted from the port, at which
+branches of the clock tree part (the output of a test clock multiplexer, or the port itself), and the active
+edge with respect to the test clock. The edge is the flop's own active edge, inverted once for every inverting
+arc on the walk. A flop whose walk does not reach the test-clock port is ``not_test_clocked``. Gated branches
+belong to their master branch. A walk that meets a constant, more than one live input, a non-unate arc, a
+register output or a port other than the test clock makes the flop ``not_test_clocked``, and the report says
+where it stopped. A group is named ``<test clock>_<branch instance>_<edge>``, or ``<test clock>_<edge>`` when the
+branch point is the port itself.
+
+Shift timing session
+--------------------
+
+The tool times shift mode with case analysis on every load pin of the test-mode and scan-enable nets (through
+buffers), except the test-enable pins of clock-gating cells, which stay free. OpenSTA passes no edge through an
+ASAP7 clock gate whose enable is held at 1, so holding those pins would leave every gated flop without a clock.
+A chained element without a shift-mode clock arrival stops the run (NDFT-106). A clock that the loaded SDC
+already puts on the test-clock port is used as the test clock. Case values that the SDC holds on the touched
+pins and ports are lifted for the session and restored after it, and test setup ports are held at the port.
+
+Shift clocking and lockup latches
+=================================
+
+In shift mode every scan element is clocked by the test clock through its own branch of the clock tree. An
+element's edge is R when it samples on the rising edge of the test clock and F when it samples on the falling
+edge. With the waveform of the test blocks, a shift cycle starts at 0 ns, the test clock rises at 2.5 ns and
+falls at 7.5 ns, scan inputs change at 0 ns and scan outputs are strobed at 1 ns.
+
+Consider a hop from a launch element A to a capture element B. In cycle k, A launches bit b(k) at its edge and B
+must capture b(k-1) (the bit that A held before) at its own edge of cycle k, or b(k) if B's edge comes half a
+cycle after A's.
+
+* R to R, same group. A launches at 2.5 ns, B captures at 2.5 ns plus skew. B must take A's old value, so hold at B
+  is the only risk. No latch, one stage.
+* F to F, same group. The same, half a cycle later.
+* F to R. A launches b(k) at 7.5 ns of cycle k, and B captures it at 2.5 ns of cycle k+1. Setup and hold both
+  have half a period (5 ns) of room. One stage.
+* R to F. A launches b(k) at 2.5 ns and B captures b(k) at 7.5 ns of the same cycle. B then holds a copy of A and
+  A's own captured bit is overwritten before B samples it, so one bit is lost in every unload and the chain is one
+  stage shorter than its flop count. This hop is never formed.
+
+Every chain therefore holds its F segments first and its R segments after them. Between two elements of
+different clock groups (a domain or an edge crossing) a lockup latch is inserted. It is clocked from the launch
+element's own clock net, so that clock-tree synthesis makes it a sink of that branch, and it is placed beside the
+launch element. The latch must be transparent during the test-clock phase that ends at the capture element's
+edge:
+
+* R to R across groups: transparent while the test clock is low. It closes at A's rising edge, holding b(k-1),
+  and opens again half a cycle later, so B takes b(k-1) for any skew under half a period.
+* F to F across groups: transparent while the test clock is high, by the same argument half a cycle later.
+* F to R, within one group or across groups: transparent while the test clock is low. It opens at A's falling
+  edge, passes b(k), and closes at the next rising edge, so B takes b(k) for any skew under half a period. A
+  latch transparent while high would instead hold b(k-1) and race with b(k) at B.
+
+None of these latches adds a shift stage: each passes the bit within the cycle in which it is launched and is
+not a scan cell in the STIL.
+
+The latch master follows from the phase required and the polarity of the net that clocks it. Let the launch
+clock net be inverted with respect to the test clock (an odd number of inverting arcs from the port), or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - latch transparent while the test clock is
+     - master on a non-inverted net
+     - master on an inverted net
+     - stages added
+   * - R to R, groups A and B
+     - low
+     - ``-low`` (DLLx1)
+     - ``-high`` (DHLx1)
+     - 0
+   * - F to F, groups A and B
+     - high
+     - ``-high`` (DHLx1)
+     - ``-low`` (DLLx1)
+     - 0
+   * - F to R, any groups
+     - low
+     - ``-low`` (DLLx1)
+     - ``-high`` (DHLx1)
+     - 0
+   * - R to F
+     - never formed
+     -
+     -
+     -
+
+A falling-edge element made by an SDFH flop behind a clock inverter is an F element on an inverted net. Its F to R
+latch must be transparent while its own clock net is high, so it is a DHLx1. The rule is written in terms of the
+test clock and the net's polarity, not of the flop's master.
+
+Chain planning at placement
+===========================
+
+Classification first. The remaining N flops are split over the declared C chains. The balanced length is
+L = ceil(N / C). Exactly N - C (L - 1) chains get L flops and the others L - 1, so every chain length lies within
+the bar of L + 1 by construction. Lockup latches are not counted.
+
+Assignment orders the clock groups with F groups first and, within each edge, by the position of their centre
+along a Hilbert curve over the core, sorts each group's flops along that curve, concatenates them and cuts the
+result into C consecutive slices of the exact lengths.
+Which slices get L flops is chosen to put the fewest group boundaries inside slices. A slice never goes from an R group to an F group, and
+crosses few group boundaries. Within each chain, each segment (a run of flops of one clock group) is ordered by
+a nearest-neighbour tour from the chain's scan-in port or the last flop of the segment before it, improved by
+2-opt over the eight nearest flops, with the last segment pulled towards the scan-out port. Distances are Manhattan
+lengths with a detour around every macro box that blocks all monotone routes between two points, because the
+cache SRAMs block straight routes. Scan-in and scan-out ports are each matched to chains at minimum
+total distance (the Hungarian method), from the port to the nearest flop of the chain's first or last segment,
+since the tester channels are interchangeable. Chain c is the chain of the c-th scan-in port in natural order.
+
+Connections
+-----------
+
+* A chain starts at its scan-in port's net, or at the output of the buffer or inverter that the flow put on
+  that port when it is the net's only instance load; an inverter counts in the inversions.
+* Each flop's scan-in pin is taken off the tie net and connected to the net of the previous element's output
+  (the flop's ``-output`` pin, or a latch's Q).
+* A chain ends at its scan-out port. Where the port is driven by a tie cell, or by a buffer whose input is tied,
+  the buffer's input is connected to the last flop's output net; a port driven straight by a tie cell gets a new
+  buffer of the ``set_buffer_cell`` master beside the port.
+* Tie cells left without loads are removed.
+* A lockup latch is placed to the right of its launch flop in the same row and orientation, or to the left where
+  the core ends, and a scan-out buffer inside the core next to its port; legalization then moves them to free
+  sites.
+* Every chained flop's scan-enable pin must already be driven from the scan-enable port (NDFT-108); the tool does
+  not rewire scan enable.
+
+Edits are written chain by chain (scan inputs and latches), then the scan-out ports, then tie removal.
+
+Change list
+===========
+
+The change list is Tcl made of the primitives below, one a line, in the order applied. Coordinates are database
+units. It begins with comment lines giving the tool version, the command and the input fingerprint
+(``# input sha256:...``), which ``ndft replay`` checks before it applies anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - primitive
+     - effect
+   * - ``ndft::cl::add_net NET``
+     - create a signal net
+   * - ``ndft::cl::remove_net NET``
+     - delete a net that has no pins left
+   * - ``ndft::cl::add_inst INST MASTER X Y ORIENT``
+     - create an instance, placed (status PLACED) with its origin at X Y
+   * - ``ndft::cl::remove_inst INST``
+     - delete an instance that has no connected signal pins left
+   * - ``ndft::cl::connect INST PIN NET``
+     - connect an instance pin to a net
+   * - ``ndft::cl::disconnect INST PIN``
+     - disconnect an instance pin
+   * - ``ndft::cl::swap_master INST MASTER``
+     - replace a master by one with the same pins
+   * - ``ndft::cl::place INST X Y ORIENT STATUS``
+     - set location, orientation and placement status
+   * - ``ndft::cl::set_status INST STATUS``
+     - set placement status
+
+X Y is the lower-left corner of the placed instance's
+box, as in DEF. ``connect`` needs an unconnected pin, ``add_inst`` and ``place`` must lie inside the die,
+``add_inst`` connects the new cell's supplies by the block's global connection rules, and FIXED is stored as
+FIRM. Dont-touch instances and nets are edited as the list says and keep their flag. The whole list is checked in
+a dry run before the first edit, and edits are undone if one fails, so the database is left as it was.
+
+Applying a list in a run proceeds in three steps. The edits are applied; every instance that existed before is
+set LOCKED and the tool's own instances are legalized with ``detailed_placement``; then every instance's status
+is restored, and each instance whose location or orientation changed is written as a ``place`` line. The list
+that is written contains the edits and those lines, so ``ndft replay`` needs no legalization and gives a
+database equal to the run's, which ``ndft dbdiff`` compares. New instances are named ``ndft_lockup_<chain>_<n>``,
+``ndft_sobuf_<chain>`` and ``ndft_hold_<n>``, new nets ``ndft_net_<instance>``.
+
+The clock-tree pass
+===================
+
+After clock-tree synthesis ``ndft reorder`` reads each element's shift-mode clock arrival at the fast and slow
+corners. Each FLOATING segment is reordered with a cost of wire length plus a penalty on every hop whose capture
+clock arrives later than its launch clock by more than the hop's clock-to-output and wire delay leave room for.
+Chain membership, lengths, segment boundaries and latches do not change, so balance and the crossings are kept.
+
+``ndft fix-hold`` then reads the shift-mode hold and setup slack of every scan input and lockup-latch input at
+both corners in every pass, since a path can pass at one corner and fail at the other when clock and data cells
+use different Vt flavours. It picks delay cells and their Vt flavour from a table built from the Liberty files of
+both corners, so that hold slack reaches the margin at both corners while setup slack at the shift period stays
+positive at the slow corner. Each delay cell drives the scan input alone, as a branch of the launch element's
+output net, so the functional net gains one small load and no delay. A pass legalizes with earlier cells locked,
+re-times and repeats. After routing, ``ndft fix-hold --eco`` reads extracted parasitics for each corner in a
+session of its own, places its cells with every existing cell locked, and routes the touched nets. The round is
+repeated until no violation remains or each remaining one is shown to be unfixable (its setup slack at the shift
+period has no room for the smallest delay cell, or no legal site lies within reach), with a budget of three
+rounds. Each path left is listed in the report with the figures that stop it.
+
+Netlist drops
+=============
+
+``ndft restitch`` matches flops by name against the previous SCANDEF. Removed flops are dropped. Each chain gets a
+length quota of L or L - 1 for the new N, as at placement. Runs of unchanged flops keep their relative order and
+are written as ORDERED; ``ndft reorder`` leaves ORDERED runs alone. New flops are inserted into a segment of their
+own clock group, at the cheapest position within a chain that is under its quota. Where balance needs it, a run is
+split and its tail moves, still in order, into a segment of the same clock group on a neighbouring chain, F
+segments before R segments as always. Each moved flop is listed in the report. Balance within one flop wins over
+keeping a flop on its old chain, and order within every kept run is always kept.
+
+SCANDEF
+=======
+
+The SCANDEF is the SCANCHAINS section of DEF 5.8 for the committed connections, with the usual DEF header
+(VERSION, DIVIDERCHAR, BUSBITCHARS, DESIGN). Each segment is its own SCANDEF chain named
+``chain<c>_seg<s>`` (c from 0 in port order, s from 0 from scan-in). A segment's START is its chain's scan-in port
+(``START PIN scan_in[c]``) or the lockup latch before it (``START latch Q``). Its STOP is the lockup latch after it
+(``STOP latch D``) or the chain's scan-out port (``STOP PIN scan_out[c]``). Its flops form one FLOATING list with
+``( IN SI ) ( OUT QN )`` on each. Runs kept in order after a netlist drop go in an ORDERED list. Each segment has
+``+ PARTITION <group> MAXBITS <its flop count>``, where the partition name is the clock group's (for example
+``test_clk_core_mux_R``), so that a reorderer can move flops only between segments of the same group and no
+segment can grow, and never across a latch.
+
+STIL
+====
+
+The STIL file is the IEEE 1450 subset below. Names lose their escapes and are quoted unless they are plain
+identifiers; a ``!`` stands right before a name.
+
+* ``STIL 1.0;`` and a Header with a title.
+* Signals: every primary input and output of the block (scan ports marked ``ScanIn`` and ``ScanOut``), and
+  SignalGroups ``_si``, ``_so``, ``_pi`` and ``_po``.
+* Timing: WaveformTable ``_shift_`` with ``Period '<period>ns'``, inputs applied at 0 ns, outputs strobed at 1 ns,
+  and the test clock as a return-to-zero pulse at its waveform's edges (``'0ns' D; '2.5ns' U; '7.5ns' D;``).
+* ScanStructures: one ScanChain per chain, named ``chain<c>``, with ``ScanLength`` (its flop count),
+  ``ScanIn``, ``ScanOut``, ``ScanMasterClock``, ``ScanInversion`` (0 or 1) and ``ScanCells``. ScanCells lists the
+  flops from scan-in to scan-out; a ``!`` before a cell means that the value is inverted between the previous
+  cell (or the scan-in port) and the output of this cell. A cell's value is the value at its scan output pin.
+  The inversions come from the cells' Liberty functions (an SDFH or SDFL flop presents ``!SI`` at QN), and from
+  any inverting cell on the path. Lockup latches are not listed. ScanInversion is the parity of all inversions
+  from scan-in to scan-out.
+* Procedures: ``load_unload`` (the shift waveform, the test-mode and scan-enable ports at their shift values, the
+  test setup values held, and a ``Shift`` block that applies ``_si``, strobes ``_so`` and pulses the test clock),
+  and ``capture`` (scan enable low, one test-clock pulse).
+* MacroDefs: ``test_setup`` (test mode at its value, scan enable low, the test setup values, and low on the test
+  clock and on the functional clock ports found on the other live inputs of the test-clock multiplexers).
+
+Report
+======
+
+The report is written twice with the same content: ``report.json`` for tools and ``report.txt`` for people.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - contents
+   * - summary
+     - command, input fingerprint, N, C, L, flops chained, flops left off, latches added, cells removed, area
+       added and removed (um2), wall time of each step
+   * - chains
+     - each chain: scan-in and scan-out port, length, inversion, and its segments in order with their group and
+       length
+   * - crossings
+     - each lockup latch: chain, launch element and group, capture element and group, master, stages added (0)
+   * - exclusions
+     - every sequential instance not chained: name, master and reason
+   * - shift_paths
+     - after the clock-tree pass: each shift path still failing, with corner, slack and the reason it was left
+   * - area
+     - cells added and removed by master, with areas
+
+Trace
+=====
+
+``ndft trace`` reads the netlist, Liberty, constraints, SCANDEF and STIL, and shares no code with the planner
+beyond the file readers. From each scan-in port it follows the net through buffers and inverters to the scan-in
+pin of a flop (or the D pin of a latch), then from that element's output, counting inversions, until it reaches a
+scan-out port. It derives each element's clock group and edge from the netlist on its own, with the constraints'
+case values, and requires a latch of the right phase, clocked from the launch element's net, at every change of
+group. It then compares the chains with the STIL (order, length, inversions, scan ports) and with the SCANDEF
+(segment membership, START and STOP, ORDERED order, partition per group). Any difference is reported and the
+exit status is 1; unreadable input gives exit status 2 with NDFT-109, NDFT-107 or NDFT-105.
+
+The scan path is followed through any combinational cell whose output, under the shift-mode case values, depends
+on that input alone (buffers, inverters, delay cells, test-mode multiplexers). A latch is a chain element only
+where its output reaches a further scan input or a scan-out port. After clock-tree synthesis a lockup latch
+usually hangs on another leaf net than its launch flop, so the trace requires the launch element's branch (the
+same test-clock multiplexer output, or the port) and the right transparency with respect to the test clock,
+rather than the same net. A latch inside one group, at either end of a chain, or two latches at one crossing are
+mismatches. Partitions must match the derived clock groups one to one, with the edge as the name's last part.
+
+Shift simulation
+================
+
+``ndft simgen`` writes a Verilator testbench (``tb.sv``, a Makefile and run-time cell models) from the STIL and
+the netlist. It applies ``test_setup``, then shifts every chain at once for the longest chain's length, twice:
+first loading a seeded random pattern, then unloading it while loading a second. Inputs that the STIL leaves free
+take random values every cycle. Every scan-out strobe is compared, and after each pass every scan cell's output
+is read back and compared with its expected bit, which shows a wrong order or inversion even where the overall
+parity is right. The last line is ``simgen PASS`` or ``simgen FAIL``, and a build or run that does not finish is a
+fail. The simulation has no delays, so it cannot show a missing lockup latch or a hold miss; the trace and the
+shift-mode timing cover those. The platform's flop and latch models are replaced in the run-time copies by
+behavioural equivalents that sample once every clock net has settled, because a zero-delay flop behind one more
+clock buffer would otherwise take its neighbour's new bit.
+
+Bars
+====
+
+The bars are measured on the whole block after routing and extraction, by signoff in a fresh process, at the slow
+and fast corners with a 5% derate, against the baseline (the stock stitcher with the flow's repair steps on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - measure
+     - pass
+   * - 1 balance
+     - N scan flops not listed as exclusions, C = 16, L = ceil(N / C)
+     - every such flop on a chain; longest chain at most L + 1 flops
+   * - 2 shift timing
+     - signoff, shift mode (test clock at 10 ns), both corners
+     - no hold violation but listed cases shown to be unfixable; setup met
+   * - 3 functional timing
+     - signoff, func mode, worst and total negative slack, setup and hold, both corners
+     - no worse than the baseline on its committed seed by more than the rerun noise
+   * - 3 area
+     - standard-cell area of the final database without fill, taps or macros
+     - under 2% above the baseline's
+   * - 3 DRC
+     - signoff drc and routing markers, per rule
+     - no rule with more markers than the baseline
+   * - 4 structure
+     - ndft trace of the routed netlist
+     - matches the SCANDEF and the STIL, with a latch at every domain or edge crossing
+   * - 4 equivalence
+     - signoff equiv with test mode and scan enable held at 0 (lockup latches feed only scan inputs)
+     - proved
+   * - 4 shift simulation
+     - the testbench from ``ndft simgen`` on the routed netlist with the platform's cell models
+     - every chain loads and unloads a random pattern
+
+Rerun noise is the spread (largest less smallest) of each figure over the baseline's three placement seeds.
+
+CPU core test block
+===================
+
+.. include:: cpu_core.rst

@@ -1,0 +1,5 @@
+import sys
+
+from ndft.cli import main
+
+sys.exit(main())
