@@ -224,11 +224,11 @@ coordinates are database units (``dbu_per_micron`` gives the scale), and times a
    * - ``design``, ``stage``, ``dbu_per_micron``
      - top name; ``place``, ``cts`` or ``route``; the database's scale
    * - ``input``
-     - fingerprint of the database the view was written from (``sha256`` of its canonical dump)
+     - fingerprint of the database the view was written from (the hex digits of the sha256 of its canonical dump)
    * - ``die``, ``core``
      - boxes ``[x0, y0, x1, y1]``
    * - ``rows``
-     - site width, row height and the row boxes
+     - ``site_width``, ``row_height`` and ``boxes``
    * - ``macros``
      - each block instance: name, master, box
    * - ``ports``
@@ -237,7 +237,8 @@ coordinates are database units (``dbu_per_micron`` gives the scale), and times a
    * - ``liberty``
      - the Liberty files read, in order
    * - ``constraints``
-     - the constraints as a JSON object, one key for each command
+     - the constraints as a JSON object, keyed by command name (``set_chain_count``, ``set_scan_ports`` with
+       ``scan_in``, ``scan_out`` and ``scan_enable``, and so on)
    * - ``sequentials``
      - each sequential instance: name, master, Vt flavour, location, orientation, placement status, dont-touch,
        kind, clock pin, pins (pin name to net name), and ``arrival``: for each scene, the late arrival of the rising
@@ -245,10 +246,10 @@ coordinates are database units (``dbu_per_micron`` gives the scale), and times a
        ideal clock), null for a transition that the test clock does not reach, and null as a whole where neither
        is reached. Presence is judged on the element's active transition, at every stage.
    * - ``drivers``
-     - for every net named in ``sequentials`` or ``cells``: its driver as ``{"inst", "pin"}`` or ``{"port"}``, and
+     - an object keyed by net name: for every net named in ``sequentials`` or ``cells``: its driver as ``{"inst", "pin"}`` or ``{"port"}``, and
        its loads, each record with its master
    * - ``cells``
-     - every instance in the fan-in cones of the sequential clock pins, back to ports and register outputs, and
+     - an object keyed by instance name: every instance in the fan-in cones of the sequential clock pins, back to ports and register outputs, and
        every instance on the nets between scan ports and their first or last sequential pin: master, pins with
        direction, net and the timer's constant value under shift-mode case analysis (``0``, ``1`` or ``X``)
    * - ``masters``
@@ -314,7 +315,7 @@ edge:
 * R to R across groups: transparent while the test clock is low. It closes at A's rising edge, holding b(k-1),
   and opens again half a cycle later, so B takes b(k-1) for any skew under half a period.
 * F to F across groups: transparent while the test clock is high, by the same argument half a cycle later.
-* F to R, within one group or across groups: transparent while the test clock is low. It opens at A's falling
+* F to R, within one branch or across branches: transparent while the test clock is low. It opens at A's falling
   edge, passes b(k), and closes at the next rising edge, so B takes b(k) for any skew under half a period. A
   latch transparent while high would instead hold b(k-1) and race with b(k) at B.
 
@@ -342,7 +343,7 @@ clock net be inverted with respect to the test clock (an odd number of inverting
      - ``-high`` (DHLx1)
      - ``-low`` (DLLx1)
      - 0
-   * - F to R, any groups
+   * - F to R, any branches
      - low
      - ``-low`` (DLLx1)
      - ``-high`` (DHLx1)
@@ -389,7 +390,8 @@ Connections
 * Tie cells left without loads are removed.
 * A lockup latch is placed to the right of its launch flop in the same row and orientation, or to the left where
   the core ends, and a scan-out buffer inside the core next to its port; legalization then moves them to free
-  sites.
+  sites. Beside means within 10 um (Manhattan) after legalization.
+* A pin that is still connected is disconnected before it is connected again.
 * Every chained flop's scan-enable pin must already be driven from the scan-enable port (NDFT-108); the tool does
   not rewire scan enable.
 
@@ -477,7 +479,8 @@ The SCANDEF is the SCANCHAINS section of DEF 5.8 for the committed connections, 
 (VERSION, DIVIDERCHAR, BUSBITCHARS, DESIGN). Each segment is its own SCANDEF chain named
 ``chain<c>_seg<s>`` (c from 0 in port order, s from 0 from scan-in). A segment's START is its chain's scan-in port
 (``START PIN scan_in[c]``) or the lockup latch before it (``START latch Q``). Its STOP is the lockup latch after it
-(``STOP latch D``) or the chain's scan-out port (``STOP PIN scan_out[c]``). Its flops form one FLOATING list with
+(``STOP latch D``) or the chain's scan-out port (``STOP PIN scan_out[k]``, where k follows from the port matching
+and need not equal c). Its flops form one FLOATING list with
 ``( IN SI ) ( OUT QN )`` on each. Runs kept in order after a netlist drop go in an ORDERED list. Each segment has
 ``+ PARTITION <group> MAXBITS <its flop count>``, where the partition name is the clock group's (for example
 ``test_clk_core_mux_R``), so that a reorderer can move flops only between segments of the same group and no
