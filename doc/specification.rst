@@ -461,6 +461,28 @@ repeated until no violation remains or each remaining one is shown to be unfixab
 period has no room for the smallest delay cell, or no legal site lies within reach), with a budget of three
 rounds. Each path left is listed in the report with the figures that stop it.
 
+For ``reorder`` and ``fix-hold``, ``--lib`` gives the slow corner and ``--lib-fast`` the fast one. ``--rc-script``
+(default the platform's ``setRC.tcl``) sets wire RC for estimates before routing. ``--eco`` takes
+``--rcx-rules`` (default the platform's ``rcx_patterns.rules``) and ``--route-script``, which sets the routing
+layers as the flow did. fix-hold needs ``set_hold_cells``; without ``set_hold_margin`` the margin is 0.
+
+The reorder keeps the last flop of a segment that ends at a lockup latch in its place, since it launches into the
+latch, and leaves a segment that holds ORDERED runs whole. Buffers that fed a scan input from its old predecessor
+are removed with that hop. A hop short of the margin costs 5 um of wire plus 1 um for each ps of shortfall. The
+hold of a new hop is estimated from the launch time, the capture clock's late arrival and the clock pessimism
+removed at the last shared clock pin.
+
+fix-hold reads no SCANDEF. A chained input is the scan input of a declared scan cell that is not constant in
+shift mode, or the D pin of a latch whose output reaches one through buffers. Up to three cells go in front of a
+scan input in one pass, chosen to reach the margin plus 2 ps at both corners with a 5% derate on their own delay.
+Setup slack, or for a lockup latch the setup slack of the scan input it feeds, must keep the margin. The cell that
+takes the scan input's place on the functional net has an input capacitance within 0.1 fF of that pin where any
+choice allows, and then the smallest area wins. The slow corner uses the slowest Liberty definition of a cell
+and the fast corner the fastest. In an ECO round, fillers are removed and placed again around the new cells, and
+the list holds ``remove_inst`` and ``add_inst`` for each filler that changed. Extraction and each corner's timing
+run in processes of their own. The fix-hold report adds ``shift_timing`` (before and after, per corner) and the
+passes or rounds with the cells added, their times and the router's violations.
+
 Netlist drops
 =============
 

@@ -195,11 +195,13 @@ def run_clock_tree_pass(args):
     eco = getattr(args, "eco", False)
     if eco:
         rules = _platform_file(args.rcx_rules, "rcx_patterns.rules", "--rcx-rules")
+        if not args.route_script:
+            raise NdftError(105, "--eco needs --route-script, which sets the routing layers as the flow did")
+        if not os.path.isfile(args.route_script):
+            raise NdftError(109, f"cannot read {args.route_script}")
         body.append(f"ndft::read_design -db {_tcl_word(os.path.abspath(args.db))} -lib {_tcl_list(slow)}")
-        if args.route_script:
-            if not os.path.isfile(args.route_script):
-                raise NdftError(109, f"cannot read {args.route_script}")
-            body.append(f"source {_tcl_word(os.path.abspath(args.route_script))}")
+        body.append(f"set_thread_count {args.threads}")
+        body.append(f"source {_tcl_word(os.path.abspath(args.route_script))}")
         body.append(f"ndft::fix_hold_eco -constraints {constraints} -out_dir {out_dir} -slow {_tcl_list(slow)} "
                     f"-fast {_tcl_list(fast)} -rcx_rules {_tcl_word(rules)} -rounds {passes}{sdc}")
     else:
@@ -287,8 +289,10 @@ def build_parser():
     commands.choices["reorder"].add_argument("--scandef", required=True)
     fix_hold = commands.choices["fix-hold"]
     fix_hold.add_argument("--eco", action="store_true", help="after routing, with extracted parasitics")
-    fix_hold.add_argument("--rcx-rules", help="extraction rules for --eco (default: rcx_patterns.rules of $PLATFORM_DIR)")
-    fix_hold.add_argument("--route-script", help="Tcl sourced before the ECO's routing, such as the routing layers")
+    fix_hold.add_argument("--rcx-rules", help="extraction rules for --eco "
+                                              "(default: rcx_patterns.rules of $PLATFORM_DIR)")
+    fix_hold.add_argument("--route-script", help="Tcl that sets up routing for --eco, such as the routing layers")
+    fix_hold.add_argument("--threads", type=int, default=1, help="threads for legalization and routing")
     fix_hold.add_argument("--passes", type=int, default=3, help="passes, or rounds with --eco (at most 3)")
 
     replay = commands.add_parser("replay", help="apply a change list to a database")

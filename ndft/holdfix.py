@@ -17,6 +17,9 @@ EARLY_DERATE = 0.95
 LATE_DERATE = 1.05
 # the longest run of delay cells put in front of one scan input in one pass
 MAX_SERIES = 3
+# cells are chosen to pass the margin by this much (ns), so that the wiring of a later pass or
+# route does not take a repaired path back below it
+TARGET_GUARD = 0.002
 # the first cell takes the scan input's place on the functional net, so its input capacitance
 # is kept this close to the pin's (fF) where any fitting run allows
 LOAD_TOLERANCE_FF = 0.1
@@ -315,19 +318,19 @@ class DelayTable:
         definitions = read_delay_cells(paths, names)
         self.cells = {}
         for name in names:
-            usable = [cell for cell in definitions[name] if cell.usable]
-            if not usable:
-                continue
-            usable.sort(key=DelayCell.nominal)
-            self.cells[name] = {scene: self._pick(usable, scene, timing) for scene in timing.scenes}
+            usable = sorted((cell for cell in definitions[name] if cell.usable), key=DelayCell.nominal)
+            picked = {scene: self._pick(usable, scene, timing) for scene in timing.scenes}
+            # a cell must be timed at every corner to be used
+            if usable and None not in picked.values():
+                self.cells[name] = picked
         if not self.cells:
             raise NdftError(105, "no cell matched by set_hold_cells is a buffer with delay tables")
 
     @staticmethod
     def _pick(usable, scene, timing):
         own = [cell for cell in usable if cell.source in timing.files[scene]]
-        if len(timing.scenes) == 1 or len(own) == 1:
-            return own[0] if own else usable[-1]
+        if len(own) <= 1:
+            return own[0] if own else None
         # one session holds both corners: the slow corner takes the slowest definition
         if scene == "fast":
             return own[0]
@@ -378,6 +381,7 @@ def choose_cells(element, timing, table):
         room[scene] = value - margin if value is not None else float("inf")
     if not need or max(need.values()) <= 0:
         return Choice(element, "met")
+    need = {scene: value + TARGET_GUARD for scene, value in need.items()}
     if min(room.values()) + margin < 0:
         return Choice(element, "setup", "shift setup fails at the shift period, which a delay cell would worsen")
 
@@ -392,6 +396,11 @@ def choose_cells(element, timing, table):
         if best is not None and not best[0][0]:
             break
         for combination in itertools.combinations_with_replacement(names, length):
+            # the best-matched cell goes first, on the functional net
+            lead = min(combination, key=lambda name: table.load_change(name, load))
+            rest = list(combination)
+            rest.remove(lead)
+            combination = (lead, *rest)
             early, late = {}, {}
             for scene in timing.scenes:
                 early[scene], late[scene] = table.series(combination, scene, slew, load)
@@ -412,7 +421,9 @@ def choose_cells(element, timing, table):
     if best is not None:
         return Choice(element, "fixed", "", best[1], best[2], best[3])
     if fallback is not None:
-        shortfall = fallback[0][0]
+        shortfall = fallback[0][0] - TARGET_GUARD
+        if shortfall <= 0:
+            return Choice(element, "fixed", "", fallback[1], fallback[2], fallback[3])
         return Choice(element, "partial", f"setup room at the shift period holds the added delay "
                                           f"{shortfall * 1000:.1f} ps short of the margin",
                       fallback[1], fallback[2], fallback[3])
@@ -500,8 +511,9 @@ def run_choose(args):
     choices = [choose_cells(timing.elements[name], timing, table) for name in sorted(timing.elements)]
     acting = [choice for choice in choices if choice.cells]
     edits = edits_for(acting, timing, table, int(timing.data.get("next_hold_index") or 0))
+    step = f"round {args.pass_number}" if args.eco else f"pass {args.pass_number}"
     write_edits(os.path.join(args.out_dir, f"edits_{args.pass_number}.tcl"), edits, timing,
-                f"fix-hold pass {args.pass_number}")
+                f"fix-hold{' -eco' if args.eco else ''} {step}")
     record = {
         "format": "ndft-hold-choice",
         "version": 1,
@@ -523,7 +535,7 @@ def run_choose(args):
     for choice in choices:
         counts[choice.status] = counts.get(choice.status, 0) + 1
     cells = sum(len(choice.cells) for choice in acting)
-    print(f"ndft: fix-hold pass {args.pass_number}: {len(timing.elements)} scan inputs, "
+    print(f"ndft: fix-hold {step}: {len(timing.elements)} scan inputs, "
           + ", ".join(f"{count} {status}" for status, count in sorted(counts.items()))
           + f", {cells} delay cells")
     return 0
@@ -543,10 +555,11 @@ def _steps(text, eco):
             continue
         fields = item.split(":")
         if eco:
-            number, edits, timed, placed, routed = fields
+            number, edits, timed, placed, routed, violations = fields
             steps.append({"round": int(number), "edits": int(edits), "timing_s": float(timed),
                           "placement_s": float(placed), "routing_s": float(routed),
-                          "total_s": round(float(timed) + float(placed) + float(routed), 3)})
+                          "total_s": round(float(timed) + float(placed) + float(routed), 3),
+                          "routing_violations": int(violations)})
         else:
             number, edits, seconds = fields
             steps.append({"pass": int(number), "edits": int(edits), "total_s": float(seconds)})
@@ -564,7 +577,7 @@ def run_report(args):
     final = Timing(args.final)
     margin = final.margin
     steps = _steps(args.steps, args.eco)
-    label = "round" if args.eco else "pass"
+    label, plural = ("round", "rounds") if args.eco else ("pass", "passes")
 
     # cells added, by master
     added = {}
@@ -599,7 +612,7 @@ def run_report(args):
             elif failing_setup:
                 reason = "shift setup fails at the shift period"
             else:
-                reason = f"still failing after {len(choices)} {label}s"
+                reason = f"still failing after {len(choices)} {plural}"
             shift_paths.append({
                 "path": f"{hold['from'] if hold else '?'} -> {element.pin}",
                 "endpoint": element.pin,
@@ -633,7 +646,7 @@ def run_report(args):
         "stage": choices[0]["stage"],
         "input": choices[0]["input"],
         "margin_ns": margin,
-        f"{label}s": len(choices),
+        plural: len(choices),
         "cells_added": sum(row["count"] for row in area_rows),
         "cells_removed": 0,
         "area_added_um2": round(sum(row["area_um2"] for row in area_rows), 5),
@@ -649,12 +662,12 @@ def run_report(args):
         "crossings": [],
         "exclusions": [],
         "shift_timing": {"before": choices[0]["timing"], "after": final.worst()},
-        label + "s": per_pass,
+        plural: per_pass,
         "shift_paths": shift_paths,
         "area": {"added": area_rows, "removed": []},
     }
     _write(os.path.join(args.out_dir, "report.json"), json.dumps(report, indent=1) + "\n")
-    _write(os.path.join(args.out_dir, "report.txt"), report_text(report, label))
+    _write(os.path.join(args.out_dir, "report.txt"), report_text(report, label, plural))
     print(f"ndft: {summary['command']}: {summary['cells_added']} delay cells "
           f"({summary['area_added_um2']:.4f} um2), {len(shift_paths)} shift paths failing")
     return 0
@@ -674,11 +687,11 @@ def timing_rows(timing):
                    "worst setup (ps)", "setup failing"], rows)
 
 
-def report_text(report, label):
+def report_text(report, label, plural):
     summary = report["summary"]
     lines = [f"ndft {summary['command']} report for {summary['design']} ({summary['stage']})", "", "Summary"]
     rows = [("input", summary["input"]), ("hold margin (ps)", f"{summary['margin_ns'] * 1000:.1f}"),
-            (f"{label}es" if label == "pass" else f"{label}s", summary[f"{label}s"]), ("cells added", summary["cells_added"]),
+            (plural, summary[plural]), ("cells added", summary["cells_added"]),
             ("area added (um2)", f"{summary['area_added_um2']:.4f}"), ("paths failing", summary["paths_failing"])]
     rows += [(f"time {step} (s)", f"{seconds:.1f}") for step, seconds in summary["step_seconds"].items()]
     lines += ["  " + line for line in _table(["item", "value"], rows)] + [""]
@@ -686,14 +699,17 @@ def report_text(report, label):
     lines.append("Shift timing")
     lines += ["  " + line for line in timing_rows(report["shift_timing"])] + [""]
 
-    lines.append(label.capitalize() + ("es" if label == "pass" else "s"))
+    lines.append(plural.capitalize())
     rows = []
-    for entry in report[label + "s"]:
+    for entry in report[plural]:
         times = [f"{entry[key]:.1f}" if key in entry else "-" for key in
                  (("timing_s", "placement_s", "routing_s", "total_s") if label == "round" else ("total_s",))]
+        if label == "round":
+            times.append(entry.get("routing_violations", "-"))
         rows.append((entry[label], entry["cells_added"], entry["fixed"], entry["partial"], entry["unfixable"], *times))
     headings = [label, "cells", "fixed", "partial", "unfixable"]
-    headings += ["timing (s)", "placement (s)", "routing (s)", "total (s)"] if label == "round" else ["time (s)"]
+    headings += (["timing (s)", "placement (s)", "routing (s)", "total (s)", "routing violations"]
+                 if label == "round" else ["time (s)"])
     lines += ["  " + line for line in _table(headings, rows)] + [""]
 
     lines.append("Shift paths")
@@ -722,6 +738,7 @@ def main(argv=None):
     choose.add_argument("--timing", action="append", required=True)
     choose.add_argument("--pass", dest="pass_number", type=int, required=True)
     choose.add_argument("--out-dir", required=True)
+    choose.add_argument("--eco", action="store_true")
     choose.set_defaults(handler=run_choose)
     report = steps.add_parser("report")
     report.add_argument("--final", action="append", required=True)

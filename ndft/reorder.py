@@ -104,7 +104,8 @@ class HopModel:
             self.guards[(group, scene)] = 1.4826 * statistics.median(abs(value - middle) for value in values)
         for segment in segments:
             for flop in segment.order:
-                key = segment.group.key if any((segment.group.key, scene) in by_group for scene in self.scenes) else None
+                known = any((segment.group.key, scene) in by_group for scene in self.scenes)
+                key = segment.group.key if known else None
                 self.groups[flop.name] = key
                 for scene in self.scenes:
                     values = by_group.get((key, scene))
@@ -213,10 +214,6 @@ class Tour:
             self.cache[key] = value
         return value
 
-    def total(self, tour=None):
-        tour = tour or self.tour
-        return sum(self.cost(a, b) for a, b in zip(tour, tour[1:]))
-
     def figures(self, tour=None):
         tour = tour or self.tour
         wire = sum(self.distance(a, b) for a, b in zip(tour, tour[1:]))
@@ -287,11 +284,12 @@ class Tour:
         inner_backward = sum(self.cost(b, a) for a, b in zip(block, block[1:]))
         removed = self.cost(before, head) + self.cost(tail, after) - self.cost(before, after)
         rest = tour[:i] + tour[i + length:]
+        where = {node: place for place, node in enumerate(rest)}
         best = None
         for node in set(candidates[head] + candidates[tail]):
             if node in block:
                 continue
-            place = rest.index(node)
+            place = where[node]
             for p in (place - 1, place):
                 # insert between rest[p] and rest[p + 1], inside the movable stretch
                 if p < 0 or p + 1 > self.last + 1 - length or p + 1 >= len(rest):
@@ -446,8 +444,10 @@ class Reorder:
         else:
             latch = self.latch(name)
             data_pin = pin or "D"
-            if latch.pins.get(data_pin) != net:
-                self.fail(f"{record.name} ends on {name}/{data_pin}, which is not on the last flop's net {net}")
+            through = self.records.get(latch.name, {}).get("through") or []
+            if net not in [latch.pins.get(data_pin)] + [buffer["input_net"] for buffer in through]:
+                self.fail(f"{record.name} ends on {name}/{data_pin}, which is not reached from the last flop's "
+                          f"net {net}")
             segment.end = ("inst", latch.name, data_pin)
             segment.end_point = _centre(view, latch)
             segment.fixed = f"it launches into {latch.name}"

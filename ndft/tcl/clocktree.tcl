@@ -1,6 +1,6 @@
 namespace eval ndft {
   variable hold_prefix ndft_hold_
-  variable pass_passes 3
+  variable pass_limit 3
   variable scan_pins [dict create]
 }
 
@@ -243,6 +243,14 @@ proc ndft::path_ends_by_pin {pins side} {
   return $found
 }
 
+proc ndft::terminal_json {terminal} {
+  switch -- [llength $terminal] {
+    1 { return [json::write object port [json_string [lindex $terminal 0]]] }
+    2 { return [json::write object inst [json_string [lindex $terminal 0]] pin [json_string [lindex $terminal 1]]] }
+  }
+  return null
+}
+
 proc ndft::through_json {buffer} {
   lassign $buffer inst master input output input_net output_net loads
   return [json::write object inst [json_string $inst] master [json_string $master] \
@@ -254,6 +262,9 @@ proc ndft::through_json {buffer} {
 # that the timer removes where two clock paths share the pin
 proc ndft::pin_pessimism {pin_name rename} {
   set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    return [json::write object]
+  }
   set early [test_clock_arrivals $pin min]
   set late [test_clock_arrivals $pin max]
   set scenes [dict create]
@@ -351,8 +362,6 @@ proc ndft::shift_timing_json {stage {corner ""}} {
       }
     }
     set clock_times [dict create]
-    set clock_path {}
-    set transition rise
     if {[dict get $element kind] eq "flop"} {
       set transition [active_transition $master]
     } else {
@@ -380,18 +389,6 @@ proc ndft::shift_timing_json {stage {corner ""}} {
     set load [expr {[sta::capacitance_ui_sta [get_property [sta::Pin_liberty_port $pin] capacitance]] * 1e15}]
     set slew [expr {[sta::time_ui_sta [get_property $pin slew_max]] * 1e9}]
     lassign [$inst getLocation] x y
-    set launch_record null
-    if {[llength $launch] == 2} {
-      set launch_record [json::write object inst [json_string [lindex $launch 0]] pin [json_string [lindex $launch 1]]]
-    } elseif {[llength $launch] == 1} {
-      set launch_record [json::write object port [json_string [lindex $launch 0]]]
-    }
-    set driver_record null
-    if {[llength $driver] == 2} {
-      set driver_record [json::write object inst [json_string [lindex $driver 0]] pin [json_string [lindex $driver 1]]]
-    } elseif {[llength $driver] == 1} {
-      set driver_record [json::write object port [json_string [lindex $driver 0]]]
-    }
     lappend records [json::write object \
       name [json_string [$inst getName]] \
       master [json_string [$master getName]] \
@@ -405,8 +402,8 @@ proc ndft::shift_timing_json {stage {corner ""}} {
       output [json_string [dict get $element output]] \
       output_net [json_string_or_null [expr {$output eq "NULL" ? "" : [net_name $output]}]] \
       feeds [json_string_or_null [expr {[dict exists $element feeds] ? [dict get $element feeds] : ""}]] \
-      driver $driver_record \
-      launch $launch_record \
+      driver [terminal_json $driver] \
+      launch [terminal_json $launch] \
       through [json::write array {*}[lmap buffer $through {through_json $buffer}]] \
       load_ff [json_number $load] \
       slew [json_number $slew] \
@@ -534,7 +531,7 @@ proc ndft::reorder {args} {
   set out_dir [dict get $options out_dir]
   set scandef [dict get $options scandef]
   read_text $scandef 109 SCANDEF
-  clear_outputs $out_dir {view.json timing_*.json edits.tcl changes.tcl scan.def scan.stil report.json report.txt plan.json}
+  clear_outputs $out_dir {view.json timing_*.json edits.tcl changes.tcl scan.def scan.stil report.* plan.json}
   set started [clock milliseconds]
 
   timing_estimate
@@ -549,29 +546,29 @@ proc ndft::reorder {args} {
   lappend lines {*}[edit_lines $edits]
   atomically {
     apply_edits $edits edits.tcl 0
+    timing_estimate
+    set after [write_shift_timing [file join $out_dir timing_after.json] cts]
+    run_engine reorder measured --out-dir $out_dir --timing $after \
+      --seconds [expr {([clock milliseconds] - $started) / 1000.0}]
     write_file [file join $out_dir changes.tcl] "[join $lines \n]\n"
   }
-
-  timing_estimate
-  set after [write_shift_timing [file join $out_dir timing_after.json] cts]
-  run_engine reorder measured --out-dir $out_dir --timing $after \
-    --seconds [expr {([clock milliseconds] - $started) / 1000.0}]
   return [file join $out_dir changes.tcl]
 }
 
 proc ndft::require_hold_cells {command} {
+  set command [string map {_ -} $command]
   if {![has_constraint set_hold_cells]} {
     fail 105 "$command needs ndft::set_hold_cells in the constraints"
   }
 }
 
 proc ndft::passes_option {options name} {
-  variable pass_passes
-  set count $pass_passes
+  variable pass_limit
+  set count $pass_limit
   if {[dict exists $options $name]} {
     set count [dict get $options $name]
-    if {![string is entier -strict $count] || $count < 1 || $count > $pass_passes} {
-      fail 105 "-$name must be between 1 and $pass_passes"
+    if {![string is entier -strict $count] || $count < 1 || $count > $pass_limit} {
+      fail 105 "-$name must be between 1 and $pass_limit"
     }
   }
   return $count
@@ -583,7 +580,7 @@ proc ndft::fix_hold {args} {
   require_hold_cells fix_hold
   set out_dir [dict get $options out_dir]
   set passes [passes_option $options passes]
-  clear_outputs $out_dir {timing_*.json edits_*.tcl choice_*.json changes.tcl report.json report.txt}
+  clear_outputs $out_dir {timing_*.json edits_*.tcl choice_*.json changes.tcl report.*}
   set fingerprint [fingerprint]
   set lines [change_list_header "fix-hold -constraints [dict get $options constraints]" $fingerprint]
   set records {}
@@ -608,10 +605,32 @@ proc ndft::fix_hold {args} {
     }
     timing_estimate
     set final [write_shift_timing [file join $out_dir timing_final.json] cts]
+    run_engine holdfix report --out-dir $out_dir --final $final --steps [join [lmap record $records {join $record :}] ,]
     write_file [file join $out_dir changes.tcl] "[join $lines \n]\n"
   }
-  run_engine holdfix report --out-dir $out_dir --final $final --steps [join [lmap record $records {join $record :}] ,]
   return [file join $out_dir changes.tcl]
+}
+
+# a script run by openroad in a process of its own; its error line is passed on
+proc ndft::run_session {script lines what} {
+  write_file $script "[join $lines \n]\n"
+  set openroad [auto_execok openroad]
+  if {[info exists ::env(NDFT_OPENROAD)] && $::env(NDFT_OPENROAD) ne ""} {
+    set openroad $::env(NDFT_OPENROAD)
+  }
+  if {$openroad eq ""} {
+    fail 111 "openroad is not on PATH for the $what"
+  }
+  if {[catch {exec {*}$openroad -no_init -no_splash -exit $script 2>@1} output]} {
+    set lines [split [string trim $output] \n]
+    set error_line [lsearch -inline -regexp $lines {^ndft: error NDFT-\d+: }]
+    if {$error_line ne ""} {
+      regexp {^ndft: error NDFT-(\d+): (.*)$} $error_line -> code message
+      fail $code "$what: $message"
+    }
+    fail 111 "the $what failed: [lindex $lines end]"
+  }
+  file delete $script
 }
 
 # a corner's shift timing in an openroad process of its own, from the database on disk and that
@@ -632,24 +651,10 @@ proc ndft::corner_timing {corner database libraries sdc spef constraints path} {
     "  ndft::read_constraints [list $constraints]" \
     "  ndft::check_constraints" \
     "  ndft::write_shift_timing [list $path] route $corner" "\}" "exit 0"
-  write_file $script "[join $lines \n]\n"
-  set openroad [auto_execok openroad]
-  if {[info exists ::env(NDFT_OPENROAD)] && $::env(NDFT_OPENROAD) ne ""} {
-    set openroad $::env(NDFT_OPENROAD)
+  run_session $script $lines "$corner corner's timing session"
+  if {![file exists $path]} {
+    fail 111 "the $corner corner's timing session wrote no [file tail $path]"
   }
-  if {$openroad eq ""} {
-    fail 111 "openroad is not on PATH for the corner sessions"
-  }
-  if {[catch {exec $openroad -no_init -no_splash -exit $script 2>@1} output] || ![file exists $path]} {
-    set lines [split [string trim $output] \n]
-    set error_line [lsearch -inline -regexp $lines {^ndft: error NDFT-\d+: }]
-    if {$error_line ne ""} {
-      regexp {^ndft: error NDFT-(\d+): (.*)$} $error_line -> code message
-      fail $code "$corner corner: $message"
-    }
-    fail 111 "the $corner corner's timing session failed: [lindex $lines end]"
-  }
-  file delete $script
 }
 
 proc ndft::core_spacers {} {
@@ -664,13 +669,19 @@ proc ndft::core_spacers {} {
 
 # filler cells give way to the new cells and come back around them; the list records every
 # filler that changed, and nets whose pins moved lose their wires for the router
-proc ndft::eco_place {edits source round} {
+proc ndft::eco_place {edits source} {
   set block [block]
   set fillers [core_spacers]
   set filler_masters [lsort -unique [lmap inst $fillers {[$inst getMaster] getName}]]
   set before [dict create]
+  set powered [dict create]
   foreach inst $fillers {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[placement_of $inst]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        dict set powered [$inst getName] 1
+      }
+    }
   }
 
   set lines {}
@@ -678,8 +689,9 @@ proc ndft::eco_place {edits source round} {
     remove_fillers
   }
   set placed [apply_edits $edits $source 1]
+  # fillers keep the flow's names, which follow their sites, so that only those near the new cells change
   if {[llength $filler_masters] > 0} {
-    filler_placement -prefix "ndft_fill_${round}_" $filler_masters
+    filler_placement $filler_masters
   }
 
   set after [dict create]
@@ -692,10 +704,18 @@ proc ndft::eco_place {edits source round} {
     }
   }
   lappend lines {*}[edit_lines $edits] {*}$placed
+
+  # new fillers take their supplies as add_inst gives them on replay, and the others as they had them
   dict for {name record} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $record} {
+    set changed [expr {![dict exists $before $name] || [dict get $before $name] ne $record}]
+    set inst [$block findInst $name]
+    if {$changed || [dict exists $powered $name]} {
+      foreach rule [$block getGlobalConnects] {
+        $rule connect $inst 0
+      }
+    }
+    if {$changed} {
       lassign $record master x y orient
-      set inst [$block findInst $name]
       lappend lines [list ndft::cl::add_inst $name $master $x $y $orient]
       if {[$inst getPlacementStatus] ne "PLACED"} {
         lappend lines [place_line $inst]
@@ -739,7 +759,8 @@ proc ndft::disconnected_nets {edits} {
   return $nets
 }
 
-proc ndft::eco_route {nets} {
+# returns the number of violations that the router leaves
+proc ndft::eco_route {nets drc_report} {
   set block [block]
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
@@ -750,18 +771,33 @@ proc ndft::eco_route {nets} {
   if {[catch {global_route -end_incremental} message]} {
     fail 111 "incremental global routing failed: $message"
   }
-  if {[catch {detailed_route -verbose 0} message]} {
+  if {[catch {detailed_route -verbose 0 -output_drc $drc_report} message]} {
     fail 111 "detailed routing failed: $message"
   }
+  set violations 0
+  if {[file exists $drc_report]} {
+    foreach line [split [read_text $drc_report 109 "routing violations"] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+  }
+  return $violations
 }
 
-proc ndft::extract {rules spef} {
-  if {[catch {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-  } message]} {
-    fail 111 "parasitics cannot be extracted with $rules: $message"
+# extraction leaves the database's wires unfit for a later detailed route in the same session,
+# so it runs in a process of its own
+proc ndft::extract {database rules spef} {
+  variable tcl_dir
+  set script "[file rootname $spef].tcl"
+  set lines [list "source [list [file join $tcl_dir ndft.tcl]]" "ndft::cli \{" \
+    "  read_db [list $database]" \
+    "  define_process_corner -ext_model_index 0 X" \
+    "  extract_parasitics -ext_model_file [list $rules]" \
+    "  write_spef [list $spef]" "\}" "exit 0"]
+  run_session $script $lines "extraction"
+  if {![file exists $spef]} {
+    fail 111 "the extraction wrote no [file tail $spef]"
   }
 }
 
@@ -770,9 +806,9 @@ proc ndft::eco_timing {out_dir tag options sdc constraints rules} {
   set database [file join $out_dir round_$tag.odb]
   set spef [file join $out_dir round_$tag.spef]
   write_db $database
-  extract $rules $spef
   set files {}
   try {
+    extract $database $rules $spef
     foreach corner {slow fast} {
       set path [file join $out_dir timing_${tag}_$corner.json]
       corner_timing $corner $database [dict get $options $corner] $sdc $spef $constraints $path
@@ -796,7 +832,7 @@ proc ndft::fix_hold_eco {args} {
   set constraints [file normalize [dict get $options constraints]]
   set rules [dict get $options rcx_rules]
   read_text $rules 109 "extraction rules"
-  clear_outputs $out_dir {timing_*.json edits_*.tcl choice_*.json changes.tcl report.json report.txt round_*}
+  clear_outputs $out_dir {timing_*.json edits_*.tcl choice_*.json changes.tcl report.* round_* route_drc_*}
   set fingerprint [fingerprint]
   set lines [change_list_header "fix-hold -eco -constraints [dict get $options constraints]" $fingerprint]
   set records {}
@@ -806,25 +842,29 @@ proc ndft::fix_hold_eco {args} {
     set started [clock milliseconds]
     set files [eco_timing $out_dir $round $options $sdc $constraints $rules]
     set edits_path [file join $out_dir edits_$round.tcl]
-    run_engine holdfix choose --pass $round --out-dir $out_dir {*}[concat {*}[lmap path $files {list --timing $path}]]
+    set timing_options [concat {*}[lmap path $files {list --timing $path}]]
+    run_engine holdfix choose --eco --pass $round --out-dir $out_dir {*}$timing_options
     set edits [engine_edits $edits_path [fingerprint]]
     set timed [clock milliseconds]
     if {[llength $edits] == 0} {
-      lappend records [list $round 0 [expr {($timed - $started) / 1000.0}] 0 0]
+      lappend records [list $round 0 [expr {($timed - $started) / 1000.0}] 0 0 0]
       set final $files
       break
     }
 
     set disconnected [disconnected_nets $edits]
+    if {![grt::have_routes]} {
+      fail 111 "the design has no global routes to start an incremental route from"
+    }
     if {[catch {global_route -start_incremental} message]} {
       fail 111 "incremental global routing cannot start: $message"
     }
-    lassign [atomically {eco_place $edits [file tail $edits_path] $round}] placed touched
+    lassign [atomically {eco_place $edits [file tail $edits_path]}] placed touched
     set routed [clock milliseconds]
-    eco_route [concat $touched $disconnected]
+    set violations [eco_route [concat $touched $disconnected] [file join $out_dir route_drc_$round.rpt]]
     lappend lines {*}$placed
     lappend records [list $round [llength $edits] [expr {($timed - $started) / 1000.0}] \
-      [expr {($routed - $timed) / 1000.0}] [expr {([clock milliseconds] - $routed) / 1000.0}]]
+      [expr {($routed - $timed) / 1000.0}] [expr {([clock milliseconds] - $routed) / 1000.0}] $violations]
   }
 
   if {[llength $final] == 0} {
