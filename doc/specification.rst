@@ -224,7 +224,8 @@ coordinates are database units (``dbu_per_micron`` gives the scale), and times a
    * - ``design``, ``stage``, ``dbu_per_micron``
      - top name; ``place``, ``cts`` or ``route``; the database's scale
    * - ``input``
-     - fingerprint of the database the view was written from (the hex digits of the sha256 of its canonical dump)
+     - fingerprint of the database the view was written from (``sha256:`` and the hex digits of the sha256 of its
+       canonical dump; bare hex digits are accepted)
    * - ``die``, ``core``
      - boxes ``[x0, y0, x1, y1]``
    * - ``rows``
@@ -471,6 +472,10 @@ latch, and leaves a segment that holds ORDERED runs whole. Buffers that fed a sc
 are removed with that hop. A hop short of the margin costs 5 um of wire plus 1 um for each ps of shortfall. The
 hold of a new hop is estimated from the launch time, the capture clock's late arrival and the clock pessimism
 removed at the last shared clock pin.
+
+``ndft_hold_<n>`` numbering starts at 0 in a database that holds none. After the cells are added (late delay,
+5% derate), setup slack at the shift period must stay at or above the hold margin at both corners. A path that
+still fails is listed once for each corner in ``shift_paths``, with its hold slack, setup slack and reason.
 
 fix-hold reads no SCANDEF. A chained input is the scan input of a declared scan cell that is not constant in
 shift mode, or the D pin of a latch whose output reaches one through buffers. Up to three cells go in front of a

@@ -166,7 +166,7 @@ def build(plan, view, library, command="stitch"):
     changes.header = [
         f"# ndft {__version__}",
         f"# command: {command}",
-        f"# input {view.input if view.input.startswith('sha256:') else 'sha256:' + view.input}",
+        f"# input {fingerprint(view.input)}",
     ]
     for name, master in changes.added + changes.removed:
         if master not in masters:
@@ -246,3 +246,7 @@ def write(changes, path):
         lines.append(" ".join([f"ndft::cl::{edit[0]}"] + [tcl_word(item) for item in edit[1:]]))
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
+
+
+def fingerprint(value):
+    return value if value.startswith("sha256:") else "sha256:" + value

@@ -9,7 +9,7 @@ import sys
 import tempfile
 
 from ndft import NdftError, __version__
-from ndft.changes import tcl_word
+from ndft.changes import fingerprint, tcl_word
 from ndft.report import _table
 
 # signoff's derate, applied to the delay that a cell adds
@@ -470,7 +470,7 @@ def edits_for(choices, timing, table, start_index):
 
 
 def write_edits(path, edits, timing, command):
-    lines = [f"# ndft {__version__}", f"# command: {command}", f"# input {timing.input}"]
+    lines = [f"# ndft {__version__}", f"# command: {command}", f"# input {fingerprint(timing.input)}"]
     for edit in edits:
         lines.append(" ".join([f"ndft::cl::{edit[0]}"] + [tcl_word(item) for item in edit[1:]]))
     _write(path, "\n".join(lines) + "\n")

@@ -656,7 +656,7 @@ def run_plan(args):
     exclusions = [item for item in exclusions if plain(item.name) not in latch_names]
     change_list = changes_module.ChangeList()
     change_list.header = [f"# ndft {__version__}", "# command: reorder",
-                          f"# input {view.input}"]
+                          f"# input {changes_module.fingerprint(view.input)}"]
     change_list.edits = edits
     change_list.removed = removed
     seconds = time.perf_counter() - started
