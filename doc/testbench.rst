@@ -118,8 +118,6 @@ Checks
    * - ports in reset
      - ``bus_req_valid`` and ``bus_rsp_ready`` are low 10 ps after ``bus_rst_n`` falls and at every edge of
        ``bus_clk`` until the second rising edge after it rises
-   * - scan outputs
-     - ``scan_out`` is zero
    * - watchdogs
      - a program must finish within 4,000,000 core cycles, a bus transfer must happen at least every 20,000 bus
        cycles while a program runs, and the run must end within ``+timeout_us`` (2,000 us by default)
@@ -205,6 +203,8 @@ shows such a change, but no limit is set on it.
 
 ``test_mode``, ``scan_en`` and ``test_clk`` stay low, so the clock muxes are only checked in their functional
 position and the reset synchronizer bypass is never used. Scan is tested on the netlist after stitching.
+``scan_out`` is not checked, because the same bench runs on the stitched netlist, where those ports carry each
+chain's last bit.
 
 The data-cache way count of the model follows the configuration define. A design built with ``DC_WAYS`` set
 to 3 needs the bench's ``DC_WAYS`` changed to match, or its write-back checks fail.

@@ -285,7 +285,6 @@ module cpu_tb;
       bus_release_edges++;
       if (bus_release_edges == 2) bus_in_reset = 0;
     end
-    if (armed && scan_out !== 16'h0) fail($sformatf("scan_out is %h", scan_out));
   end
 
   always @(negedge bus_clk) begin
