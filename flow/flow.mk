@@ -1,0 +1,154 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(FLOW_ROOT)/build
+FLOW_PYTHON ?= python3
+FLOW_CORES ?= 6
+FLOW_TIME := /usr/bin/time -v
+
+# the committed seed, and two more whose runs give the rerun noise; detailed routing takes OR_SEED only
+# with a nonzero OR_K, which orders its nets at random (without it, seeds 1 and 2 gave identical databases)
+FLOW_SEED := 1
+FLOW_EXTRA_SEEDS := 2 3
+FLOW_OR_K := 1
+
+# the platform overwrites DONT_USE_CELLS, so it goes on ORFS's command line; DFF[HL]Qx4 have Q where their
+# scan twins have QN
+FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# the tool's stitch step takes its arguments from NDFT_STITCH_ARGS
+NDFT ?= $(FLOW_ROOT)/bin/ndft
+NDFT_STITCH_ARGS ?=
+
+# blocks: design config, work folder, design name, further ORFS settings
+FLOW_CONFIG_mini := $(FLOW_ROOT)/flow/mini/config.mk
+FLOW_WORK_mini := $(FLOW_BUILD)/mini
+FLOW_DESIGN_mini := mini
+FLOW_SETTINGS_mini :=
+
+FLOW_CONFIG_cpu-reduced := $(FLOW_ROOT)/flow/cpu/config.mk
+FLOW_WORK_cpu-reduced := $(FLOW_BUILD)/cpu/reduced
+FLOW_DESIGN_cpu-reduced := cpu_core
+FLOW_SETTINGS_cpu-reduced := CPU_CONFIG=reduced
+
+FLOW_CONFIG_cpu := $(FLOW_ROOT)/flow/cpu/config.mk
+FLOW_WORK_cpu := $(FLOW_BUILD)/cpu/full
+FLOW_DESIGN_cpu := cpu_core
+FLOW_SETTINGS_cpu := CPU_CONFIG=full
+
+# the tool's branch times functional paths alone, the stock branch leaves the test pins free
+FLOW_MODE_base := flow
+FLOW_MODE_ndft := func
+
+# $(call flow_orfs,block,variant,seed,mode): ORFS's own Makefile on one variant, apart from this make's flags
+flow_orfs = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL TMPDIR=/tmp \
+	make --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG_$(1)) WORK_HOME=$(FLOW_WORK_$(1)) FLOW_VARIANT=$(2) \
+	FLOW_ROOT=$(FLOW_ROOT) NUM_CORES=$(FLOW_CORES) OR_SEED=$(3) OR_K=$(FLOW_OR_K) FLOW_SDC_MODE=$(4) \
+	'DONT_USE_CELLS=$(FLOW_DONT_USE_CELLS)' $(FLOW_SETTINGS_$(1))
+
+flow_results = $(FLOW_WORK_$(1))/results/asap7/$(FLOW_DESIGN_$(1))/$(2)
+
+.PHONY: FLOW_FORCE
+FLOW_FORCE:
+
+define flow_newline
+
+
+endef
+
+# $(call flow_stage,block,variant,stage,ORFS stage,upstream,seed,mode,stamp arguments,recipe)
+# The stamp is rewritten only when the stage's settings or input files change; the stage reruns when its
+# stamp or the stage before it is newer than its own mark.
+define flow_stage
+$(FLOW_WORK_$(1))/stamps/$(2)/$(3).sha: FLOW_FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py --out $$@ --stage $(4) --build $(FLOW_BUILD) $(8) -- \
+	  $(call flow_orfs,$(1),$(2),$(6),$(7)) -f $(FLOW_ROOT)/flow/scripts/orfs_env.mk flow-env
+
+$(FLOW_WORK_$(1))/stamps/$(2)/$(3).done: $(FLOW_WORK_$(1))/stamps/$(2)/$(3).sha $(5)
+	@mkdir -p $(FLOW_WORK_$(1))/times/$(2)
+	$(9)
+	@touch $$@
+endef
+
+# $(call flow_timed,block,variant,stage,seed,mode,ORFS targets)
+flow_timed = $(FLOW_TIME) -o $(FLOW_WORK_$(1))/times/$(2)/$(3).txt $(call flow_orfs,$(1),$(2),$(4),$(5)) $(6)
+
+# $(call flow_branch_tail,block,branch): the stock flow after the stitch, the same for both branches
+define flow_branch_tail
+$(call flow_stage,$(1),$(2),cts,cts,$(FLOW_WORK_$(1))/stamps/$(2)/stitch.done,$(FLOW_SEED),$(FLOW_MODE_$(2)),,\
+	$(call flow_timed,$(1),$(2),cts,$(FLOW_SEED),$(FLOW_MODE_$(2)),do-cts))
+$(call flow_stage,$(1),$(2),grt,grt,$(FLOW_WORK_$(1))/stamps/$(2)/cts.done,$(FLOW_SEED),$(FLOW_MODE_$(2)),,\
+	$(call flow_timed,$(1),$(2),grt,$(FLOW_SEED),$(FLOW_MODE_$(2)),do-5_1_grt))
+$(call flow_stage,$(1),$(2),route,route,$(FLOW_WORK_$(1))/stamps/$(2)/grt.done,$(FLOW_SEED),$(FLOW_MODE_$(2)),,\
+	$(call flow_timed,$(1),$(2),route,$(FLOW_SEED),$(FLOW_MODE_$(2)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(call flow_stage,$(1),$(2),final,final,$(FLOW_WORK_$(1))/stamps/$(2)/route.done,$(FLOW_SEED),$(FLOW_MODE_$(2)),,\
+	$(call flow_timed,$(1),$(2),final,$(FLOW_SEED),$(FLOW_MODE_$(2)),do-finish do-gds))
+
+.PHONY: $(1)-$(2)-stitch $(1)-$(2)-cts $(1)-$(2)-grt $(1)-$(2)-route $(1)-$(2)-final $(1)-$(2)
+$(1)-$(2)-stitch: $(FLOW_WORK_$(1))/stamps/$(2)/stitch.done
+$(1)-$(2)-cts: $(FLOW_WORK_$(1))/stamps/$(2)/cts.done
+$(1)-$(2)-grt: $(FLOW_WORK_$(1))/stamps/$(2)/grt.done
+$(1)-$(2)-route: $(FLOW_WORK_$(1))/stamps/$(2)/route.done
+$(1)-$(2)-final: $(FLOW_WORK_$(1))/stamps/$(2)/final.done
+$(1)-$(2): $(1)-$(2)-final
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage_report.py $(FLOW_WORK_$(1)) place $(2)
+endef
+
+# $(call flow_seed,block,seed): ORFS hands OR_SEED to detailed routing alone, so another seed starts from
+# the committed seed's global route
+define flow_seed
+$(call flow_stage,$(1),base-seed$(2),route,route,$(FLOW_WORK_$(1))/stamps/base/grt.done,$(2),flow,,\
+	mkdir -p $(call flow_results,$(1),base-seed$(2)) && \
+	cp $(call flow_results,$(1),base)/5_1_grt.odb $(call flow_results,$(1),base)/5_1_grt.sdc \
+	  $(call flow_results,$(1),base-seed$(2))/ && \
+	$(call flow_timed,$(1),base-seed$(2),route,$(2),flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(call flow_stage,$(1),base-seed$(2),final,final,$(FLOW_WORK_$(1))/stamps/base-seed$(2)/route.done,$(2),flow,,\
+	$(call flow_timed,$(1),base-seed$(2),final,$(2),flow,do-finish do-gds))
+
+.PHONY: $(1)-base-seed$(2)
+$(1)-base-seed$(2): $(FLOW_WORK_$(1))/stamps/base-seed$(2)/final.done
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage_report.py $(FLOW_WORK_$(1)) place base base-seed$(2)
+endef
+
+# $(call flow_block,block)
+define flow_block
+$(call flow_stage,$(1),place,synth,synth,,$(FLOW_SEED),flow,,\
+	rm -f $(call flow_results,$(1),place)/clock_period.txt && \
+	$(call flow_timed,$(1),place,synth,$(FLOW_SEED),flow,do-yosys-canonicalize do-yosys do-1_synth))
+$(call flow_stage,$(1),place,floorplan,floorplan,$(FLOW_WORK_$(1))/stamps/place/synth.done,$(FLOW_SEED),flow,,\
+	$(call flow_timed,$(1),place,floorplan,$(FLOW_SEED),flow,do-floorplan))
+$(call flow_stage,$(1),place,place,place,$(FLOW_WORK_$(1))/stamps/place/floorplan.done,$(FLOW_SEED),flow,,\
+	$(call flow_timed,$(1),place,place,$(FLOW_SEED),flow,do-place))
+
+$(call flow_stage,$(1),base,stitch,place,$(FLOW_WORK_$(1))/stamps/place/place.done,$(FLOW_SEED),flow,\
+	--file $(FLOW_ROOT)/flow/scripts/stitch_stock.tcl --file $(FLOW_ROOT)/flow/scripts/liberty_testcell.py,\
+	$(call flow_timed,$(1),base,stitch,$(FLOW_SEED),flow,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/stitch_stock.tcl \
+	  RUN_LOG_NAME_STEM=3_9_stitch FLOW_PLACED_DB=$(call flow_results,$(1),place)/3_place.odb))
+
+# hook for the tool: its stitch writes ndft/3_place.odb from place/3_place.odb, then the branch's
+# functional-mode constraints are written beside it
+$(call flow_stage,$(1),ndft,stitch,place,$(FLOW_WORK_$(1))/stamps/place/place.done,$(FLOW_SEED),func,\
+	--value NDFT_STITCH_ARGS='$(NDFT_STITCH_ARGS)' --file $(FLOW_ROOT)/flow/scripts/branch_sdc.tcl,\
+	@test -n '$(NDFT_STITCH_ARGS)' || { echo 'NDFT_STITCH_ARGS is empty'; exit 1; } && \
+	mkdir -p $(call flow_results,$(1),ndft) && \
+	$(FLOW_TIME) -o $(FLOW_WORK_$(1))/times/ndft/stitch.txt $(NDFT) stitch $(NDFT_STITCH_ARGS) && \
+	$(call flow_orfs,$(1),ndft,$(FLOW_SEED),func) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/branch_sdc.tcl \
+	  RUN_LOG_NAME_STEM=3_9_branch_sdc)
+
+$(call flow_branch_tail,$(1),base)
+$(call flow_branch_tail,$(1),ndft)
+$(foreach seed,$(FLOW_EXTRA_SEEDS),$(call flow_seed,$(1),$(seed))$(flow_newline))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-base-seeds $(1)-report
+$(1)-synth: $(FLOW_WORK_$(1))/stamps/place/synth.done
+$(1)-floorplan: $(FLOW_WORK_$(1))/stamps/place/floorplan.done
+$(1)-place: $(FLOW_WORK_$(1))/stamps/place/place.done
+$(1)-base-seeds: $(foreach seed,$(FLOW_EXTRA_SEEDS),$(1)-base-seed$(seed))
+$(1)-report:
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage_report.py $(FLOW_WORK_$(1)) \
+	  place base ndft $(foreach seed,$(FLOW_EXTRA_SEEDS),base-seed$(seed))
+endef
+
+$(eval $(call flow_block,mini))
+$(eval $(call flow_block,cpu-reduced))
+$(eval $(call flow_block,cpu))

@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""Checks of the tool's branch after routing: trace, shift simulation and replay."""
+import argparse
+import glob
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+NDFT = [sys.executable, os.path.join(ROOT, "bin", "ndft")]
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+NETLIST_SCRIPT = """\
+read_db {database}
+set physical {{}}
+foreach library [[ord::get_db] getLibs] {{
+  foreach master [$library getMasters] {{
+    if {{[regexp {{^(TAPCELL|FILLER|DECAP)}} [$master getName]]}} {{
+      lappend physical [$master getName]
+    }}
+  }}
+}}
+write_verilog -remove_cells $physical {netlist}
+"""
+
+
+def slow_libraries():
+    libraries = []
+    for vt in ("LVT", "RVT", "SLVT"):
+        libraries += sorted(path for path in glob.glob(os.path.join(PLATFORM, "lib", "NLDM", f"asap7sc7p5t_*_{vt}_SS_*"))
+                            if not path.endswith("FAKE.lib"))
+    libraries += [os.path.join(PLATFORM, "lib", "NLDM", name)
+                  for name in ("fakeram7_256x32.lib", "fakeram7_64x21.lib")]
+    missing = [path for path in libraries if not os.path.exists(path)]
+    if missing or not libraries:
+        raise SystemExit(f"missing Liberty files: {missing or 'none found'}")
+    return libraries
+
+
+def run(name, command, log, results):
+    start = time.time()
+    with open(log, "w") as stream:
+        status = subprocess.call(command, stdout=stream, stderr=subprocess.STDOUT, cwd=ROOT)
+    seconds = time.time() - start
+    results.append((name, status == 0, seconds, log))
+    print(f"{name}: {'pass' if status == 0 else 'FAIL'} ({seconds:.0f} s, {log})", flush=True)
+    return status == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", required=True, help="the tool branch's ORFS results folder")
+    parser.add_argument("--placed", required=True, help="the placed database the stitch started from")
+    parser.add_argument("--constraints", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--top", default=None)
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    stitch = os.path.join(args.results, "stitch")
+    for path in (os.path.join(args.results, "6_final.odb"), os.path.join(stitch, "scan.def"),
+                 os.path.join(stitch, "scan.stil"), os.path.join(stitch, "changes.tcl"),
+                 os.path.join(args.results, "3_place.odb"), args.placed, args.constraints):
+        if not os.path.exists(path):
+            raise SystemExit(f"missing input: {path}")
+    libraries = slow_libraries()
+    library_args = [item for path in libraries for item in ("--lib", path)]
+    results = []
+
+    # final netlist without physical-only cells
+    netlist = os.path.join(args.out, "final.v")
+    script = os.path.join(args.out, "write_netlist.tcl")
+    with open(script, "w") as stream:
+        stream.write(NETLIST_SCRIPT.format(database=os.path.join(args.results, "6_final.odb"), netlist=netlist))
+    run("netlist", ["openroad", "-no_init", "-exit", script], os.path.join(args.out, "netlist.log"), results)
+
+    top = ["--top", args.top] if args.top else []
+    run("trace", NDFT + ["trace", "--netlist", netlist, *top, *library_args,
+                         "--constraints", args.constraints,
+                         "--scandef", os.path.join(stitch, "scan.def"),
+                         "--stil", os.path.join(stitch, "scan.stil"),
+                         "--report", os.path.join(args.out, "trace.txt")],
+        os.path.join(args.out, "trace.log"), results)
+
+    run("shift simulation", NDFT + ["simgen", "--stil", os.path.join(stitch, "scan.stil"),
+                                    "--netlist", netlist, *top, "--out-dir", os.path.join(args.out, "sim"),
+                                    "--models", os.path.join(ROOT, "rtl", "models"), "--run", "--jobs", "4"],
+        os.path.join(args.out, "simgen.log"), results)
+
+    replayed = os.path.join(args.out, "replay.odb")
+    if os.path.exists(replayed):
+        os.remove(replayed)
+    if run("replay", NDFT + ["replay", "--db", args.placed, "--changes", os.path.join(stitch, "changes.tcl"),
+                             "--out-db", replayed, *library_args],
+           os.path.join(args.out, "replay.log"), results):
+        run("replay equals the run", NDFT + ["dbdiff", replayed, os.path.join(args.results, "3_place.odb")],
+            os.path.join(args.out, "dbdiff.log"), results)
+    else:
+        results.append(("replay equals the run", False, 0.0, "not run: the replay failed"))
+
+    passed = sum(1 for _, good, _, _ in results if good)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
