@@ -32,7 +32,8 @@ second. A high finding always has a test or run that can fail.
      - high
      - Clock groups from netlist structure. The tool's session holds the mux selects and the flops' SE pins only,
        and a chained element without a shift-mode arrival is an error (NDFT-106).
-     - Tcl test of the shift session on a gated flop; engine test of NDFT-106
+     - Tcl test of the shift session on a gated flop; engine test of NDFT-106, which judges the flop's own
+       active transition because an ICG held open passes only one
    * - 3
      - One FLOATING list per chain loses segment boundaries, so a reorderer may put a rising flop ahead of a
        falling one and move flops across a latch, and a trace against a floating set accepts any order.
@@ -78,7 +79,8 @@ second. A high finding always has a test or run that can fail.
      - high
      - Signoff is documented to time registers behind a held clock gate. Each shift-mode run record counts the
        gated flops' scan inputs among signoff's hold endpoints, and the tool's own session keeps the gates free.
-     - not run yet: endpoint count in the reduced core's shift-mode signoff report
+     - reduced core run record: signoff's shift-mode hold at the fast corner has all 1,516 chained scan inputs
+       as endpoints, 236 of them on gated register-file flops
    * - 10
      - An SDFH on an inverted test clock is a falling element. A DLLx1 on that inverted net is transparent while
        the test clock is high, so an F to R crossing adds a stage that the STIL does not show.

@@ -381,8 +381,9 @@ since the tester channels are interchangeable. Chain c is the chain of the c-th 
 Connections
 -----------
 
-* A chain starts at its scan-in port's net, or at the output of the buffer or inverter that the flow put on
-  that port when it is the net's only instance load; an inverter counts in the inversions.
+* A chain starts at the output of the buffer or inverter that the flow put on its scan-in port, when that cell
+  is the port net's only instance load; an inverter counts in the inversions. A scan-in port without such a cell
+  gets a buffer of the ``set_buffer_cell`` master beside the port, because every port that switches needs one.
 * Each flop's scan-in pin is taken off the tie net and connected to the net of the previous element's output
   (the flop's ``-output`` pin, or a latch's Q).
 * A chain ends at its scan-out port. Where the port is driven by a tie cell, or by a buffer whose input is tied,
@@ -440,7 +441,7 @@ set LOCKED and the tool's own instances are legalized with ``detailed_placement`
 is restored, and each instance whose location or orientation changed is written as a ``place`` line. The list
 that is written contains the edits and those lines, so ``ndft replay`` needs no legalization and gives a
 database equal to the run's, which ``ndft dbdiff`` compares. New instances are named ``ndft_lockup_<chain>_<n>``,
-``ndft_sobuf_<chain>`` and ``ndft_hold_<n>``, new nets ``ndft_net_<instance>``.
+``ndft_sibuf_<chain>``, ``ndft_sobuf_<chain>`` and ``ndft_hold_<n>``, new nets ``ndft_net_<instance>``.
 
 The clock-tree pass
 ===================

@@ -125,6 +125,8 @@ def build(plan, view, library, command="stitch"):
 
     for chain in plan.chains:
         previous, chain.scan_in_inverted = scan_in_net(view, library, chain.scan_in)
+        if previous == view.ports[chain.scan_in].net:
+            previous = _buffer_scan_in(chain, view, library, changes)
         chain.start_net = previous
         latches = {latch.launch.name: latch for latch in chain.latches}
         for flop in chain.flops:
@@ -172,6 +174,22 @@ def build(plan, view, library, command="stitch"):
         if master not in masters:
             raise NdftError(109, f"scan view {view.source}: master {master} is not in masters")
     return changes
+
+
+def _buffer_scan_in(chain, view, library, changes):
+    # every port that switches needs a buffer of its own, and an unread scan-in port got none from the flow
+    port = view.ports[chain.scan_in]
+    buffer_pins = check_buffer(view, library)
+    master = view.constraints.buffer_cell
+    name = f"ndft_sibuf_{chain.index}"
+    net = f"ndft_net_{name}"
+    x, y, orientation = port_location(view, port, master)
+    changes.add("add_inst", name, master, x, y, orientation)
+    changes.add("add_net", net)
+    changes.add("connect", name, buffer_pins["input"], port.net)
+    changes.add("connect", name, buffer_pins["output"], net)
+    changes.added.append((name, master))
+    return net
 
 
 def _connect_scan_out(chain, net, view, library, changes, connections):

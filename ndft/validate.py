@@ -87,8 +87,11 @@ def check_arrivals(view, flops):
         if view.stage == "place" and not record.has_arrival:
             continue
         arrival = record.arrival
-        if not arrival or not any(edges and any(time is not None for time in edges.values())
-                                  for edges in arrival.values()):
+        # an ICG held open passes only one transition in OpenSTA, so judge the flop's own active one
+        transition = {"rising": "rise", "falling": "fall"}.get(getattr(flop.clock, "own_edge", None))
+        if not arrival or not any(
+                edges and any(time is not None for key, time in edges.items() if transition in (None, key))
+                for edges in arrival.values()):
             raise NdftError(106, f"{flop.name} has no shift-mode clock arrival")
 
 

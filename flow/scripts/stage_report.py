@@ -85,7 +85,12 @@ def route_figures(logs):
             "wire": metrics.get("detailedroute__route__wirelength")}
 
 
-def stitch_figures(reports):
+def stitch_figures(reports, results):
+    tool = results / "stitch" / "report.json"
+    if tool.exists():
+        chains = json.loads(tool.read_text())["chains"]
+        lengths = [chain["length"] for chain in chains]
+        return {"chains": len(lengths), "flops": sum(lengths), "longest": max(lengths) if lengths else None}
     path = reports / "3_9_stitch.rpt"
     if not path.exists():
         return None
@@ -155,7 +160,7 @@ def main():
             if stage == "synth":
                 figures = synth_figures(reports)
             elif stage == "stitch":
-                figures = stitch_figures(reports)
+                figures = stitch_figures(reports, arguments.work / "results" / "asap7" / design / variant)
             elif stage == "route":
                 figures = route_figures(logs)
             else:

@@ -61,6 +61,7 @@ def test_new_instance_names_and_masters(outcome, case):
     for name, master, _x, _y, _orientation in result.changes.of("add_inst"):
         latch = re.fullmatch(r"ndft_lockup_(\d+)_(\d+)", name)
         sobuf = re.fullmatch(r"ndft_sobuf_(\d+)", name)
+        sibuf = re.fullmatch(r"ndft_sibuf_(\d+)", name)
         if latch:
             assert master in (lockup["low"], lockup["high"]), f"{name} is a {master}"
             assert where.get(name) == int(latch.group(1)), f"{name} is not on chain {latch.group(1)}"
@@ -71,6 +72,11 @@ def test_new_instance_names_and_masters(outcome, case):
             chain = result.chains[int(sobuf.group(1))]
             assert result.netlist.instances[name]["pins"]["Y"] == \
                 result.netlist.ports[chain["scan_out"]]["net"], f"{name} does not drive {chain['scan_out']}"
+        elif sibuf:
+            assert master == buffer, f"{name} is a {master}"
+            chain = result.chains[int(sibuf.group(1))]
+            assert result.netlist.instances[name]["pins"]["A"] == \
+                result.netlist.ports[chain["scan_in"]]["net"], f"{name} is not driven by {chain['scan_in']}"
         else:
             raise AssertionError(f"new instance {name} ({master}) has no name of the specification")
 
@@ -119,7 +125,7 @@ def test_each_chained_flop_keeps_its_other_pins(outcome, case):
 @pytest.mark.parametrize("case", ["mixed", "big", "exact"])
 def test_chain_starts_at_the_input_buffer_when_there_is_one(outcome, case):
     result = outcome(case)
-    for chain in result.chains:
+    for index, chain in enumerate(result.chains):
         port = chain["scan_in"]
         first = chain["flops"][0]
         net = result.netlist.instances[first]["pins"]["SI"]
@@ -128,7 +134,11 @@ def test_chain_starts_at_the_input_buffer_when_there_is_one(outcome, case):
         if buffers:
             assert net == result.view["cells"][buffers[0]]["pins"]["Y"]["net"]
         else:
-            assert net == result.netlist.ports[port]["net"]
+            # a port without a buffer gets one of the tool's own
+            added = result.netlist.instances.get(f"ndft_sibuf_{index}")
+            assert added is not None, f"{port} has no buffer"
+            assert added["pins"]["A"] == result.netlist.ports[port]["net"]
+            assert net == added["pins"]["Y"]
 
 
 @pytest.mark.parametrize("case", ["mixed", "big"])

@@ -1,0 +1,98 @@
+# Reduced CPU core: baseline and first tool branch
+
+Both branches start from one placed database of the reduced configuration (`CPU_REDUCED`), built by
+`make cpu-reduced-place` and stitched either by the stock stitcher (`make cpu-reduced-base`) or by ndft
+(`make cpu-reduced-ndft-run`), then taken through CTS, global and detailed routing and the final stage. The flow,
+RTL and tool were those of commit e83828a. The runs shared the machine with the full-size runs, so the
+wall times are long.
+
+## Stage times
+
+From `flow/scripts/stage_report.py build/cpu/reduced place base ndft` (peak memory in GB).
+
+| branch | stage | wall (min) | peak (GB) | cells | std-cell area (um2) |
+|---|---|---:|---:|---:|---:|
+| shared | synth | 0.7 | 0.68 | 13,413 | 1,530.2 |
+| shared | floorplan | 1.2 | 0.75 | 13,438 | 1,531.3 |
+| shared | place | 2.8 | 1.02 | 15,233 | 1,707.7 |
+| base | stitch | 0.3 | 0.79 | | |
+| base | cts | 1.8 | 0.96 | 14,548 | 1,754.5 |
+| base | grt | 2.2 | 1.20 | 14,590 | 1,757.7 |
+| base | route | 14.1 | 5.55 | | |
+| base | final | 1.7 | 1.31 | 14,590 | 1,757.7 |
+| ndft | stitch | 0.3 | 0.52 | | |
+| ndft | cts | 1.7 | 0.96 | 14,534 | 1,745.8 |
+| ndft | grt | 2.9 | 1.16 | 14,562 | 1,748.0 |
+| ndft | route | 31.5 | 5.00 | | |
+| ndft | final | 2.3 | 1.18 | 14,562 | 1,748.0 |
+
+The reduced configuration came out at 13,413 cells after synthesis against an estimate of about 5,000, and its
+detailed routing dominates the CI budget (see the known issues in the README).
+
+## Chains
+
+| | base | ndft |
+|---|---|---|
+| chains | 16 | 16 |
+| flops stitched | 1,516 | 1,516 |
+| lengths | 79 to 99 (max_length 99) | 94 or 95 (L = 95) |
+| lockup latches | 0 | 1 (bus falling to core rising, DLLx1 on the bus branch) |
+| left off | 36 | 36 (6 reset-synchronizer flops without a scan twin, 24 synchronizer stages, 4 dont-touch spares, 2 clock gates) |
+
+The stock stitcher keeps the three clock domains apart in no_mix mode, so its chains cannot be balanced: with
+N = 1,516 and C = 16 the balanced length is 95, and its longest chain has 99. ndft's longest chain has 95.
+
+## Signoff
+
+`signoff run signoff/cpu.toml -D config=reduced -D variant=VARIANT --only timing,layout`, each into its own
+folder under `build/signoff-runs/`. Slacks in ps, at the slow (SS) and fast (FF) corners with the 5% derate.
+
+| figure | base | ndft |
+|---|---:|---:|
+| func setup SS | 19.6 | 0.0 (a lockup latch borrowing time, see below) |
+| func hold SS / FF | 35.9 / 8.8 | 34.2 / 10.1 |
+| shift setup SS | 183.7 | 0.0 (the same latch) |
+| shift hold SS / FF | 35.9 / 8.8 | 34.2 / 10.1 |
+| std-cell area (um2) | 1,739.5 | 1,729.9 |
+| router violations | 0 | 0 |
+| checks failed | power, ir (bench) | electrical |
+
+The ndft setup figure is 0.0 in every mode because OpenSTA reports the path into the lockup latch
+`ndft_lockup_6_0` with 107 ps of time borrowed, and gives a borrowing latch a slack of exactly zero. The worst
+flip-flop path of the ndft branch in func mode at SS (`u_biu.u_rsp_fifo.storage_q_reg[0][15]` to
+`w_value_q_reg[13]`) has 396 ps of slack under its crossing bound. The setup figure that bar 3 compares must
+therefore leave out latch endpoints; that comparison is not yet made by a script.
+
+The base branch failed power and ir because the testbench checked that `scan_out` is zero, which no stitched
+netlist keeps; the check was removed from the bench, and the ndft run, made after that, passed both. The ndft
+branch fails electrical:
+
+    fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_in[0], scan_in[10], ...
+
+The scan-in ports are unread before stitching, so the flow buffered none of them, and the tool connected the
+first flop of each chain straight to its port. The tool now adds a buffer beside every scan-in port that has
+none (`ndft_sibuf_<chain>`); this run predates the change and has not been repeated.
+
+Signoff's shift mode at FF has all 1,516 chained scan inputs among its hold endpoints, 236 of them on
+register-file flops behind clock gates, and 224 register-file flops among the test clock's sinks. The gated flops
+are therefore timed in shift mode although test_mode and scan_en are held at 1.
+
+## Tool checks on the routed netlist
+
+`make cpu-reduced-ndft-checks`: netlist written without physical cells, `ndft trace` against the SCANDEF and
+STIL (16 chains, one crossing with its DLLx1, transparent low, on the bus branch), `ndft simgen --run` (a random
+load and unload of every chain in Verilator), `ndft replay` of the change list on the placed database and
+`ndft dbdiff` against the stitched database.
+
+    trace: pass (4 s)
+    shift simulation: pass (48 s)
+    replay: pass (30 s)
+    replay equals the run: pass (4 s)
+    5 passed, 0 failed
+
+Not run on this configuration: signoff's function, logic and decks groups (bench, gate simulation, equivalence,
+structure, crossings, DRC, LVS), and the clock-tree pass of the tool, which the branch does not call yet.
+
+![placement of the reduced core, tool branch](cpu-reduced-ndft-placement.png)
+
+Macros are dark grey, sequential cells blue, other cells light grey, and the lockup latch red.
