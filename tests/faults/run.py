@@ -126,12 +126,13 @@ class FlowToStitch:
 
     timeout = 5400
 
-    def __init__(self, block, work, signoff=None, database=None):
+    def __init__(self, block, work, signoff=None, database=None, defines=()):
         self.block = block
         self.name = f"{block} flow to stitch"
         self.work = work
         self.signoff = signoff
         self.database = database
+        self.defines = [item for define in defines for item in ("-D", define)]
 
     def run(self, copy, log, passing, cores):
         if self.signoff is not None and not (copy / self.signoff).exists():
@@ -152,7 +153,8 @@ class FlowToStitch:
         items = {"flow": "pass"}
         if self.signoff is None:
             return Result("ran", items)
-        status = run_logged(["signoff", "run", self.signoff, "--early", self.database], copy, log, self.timeout)
+        status = run_logged(["signoff", "run", self.signoff, *self.defines, "--early", self.database], copy, log,
+                            self.timeout)
         reports = sorted((copy / "build" / "signoff").glob("*.early/report.json"))
         if status not in (0, 1) or len(reports) != 1:
             return Result("crashed", detail=f"signoff exit status {status}, {len(reports)} early reports")
@@ -169,8 +171,8 @@ CHECKS = {check.name: check for check in (
     UnitTests(),
     Bench(),
     FlowToStitch("mini", "mini", "signoff/mini.toml", "build/mini/results/asap7/mini/base/3_place.odb"),
-    FlowToStitch("cpu-reduced", "cpu/reduced", "signoff/cpu-reduced.toml",
-                 "build/cpu/reduced/results/asap7/cpu_core/base/3_place.odb"),
+    FlowToStitch("cpu-reduced", "cpu/reduced", "signoff/cpu.toml",
+                 "build/cpu/reduced/results/asap7/cpu_core/base/3_place.odb", defines=["config=reduced"]),
 )}
 
 
