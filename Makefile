@@ -11,9 +11,14 @@ include flow/checks.mk
 include tb/cpu/bench.mk
 -include tests/faults/faults.mk
 
-# unit tests of the tool
+# unit tests of the tool; the fix-hold test on the mini block needs CTS databases that only a full
+# bring-up of the clock-tree pass builds, so it has a target of its own
 test:
-	$(PYTHON) -m pytest tests/unit -q
+	$(PYTHON) -m pytest tests/unit -q --ignore=tests/unit/test_holdfix_openroad.py
+
+.PHONY: test-clocktree-openroad
+test-clocktree-openroad:
+	$(PYTHON) -m pytest tests/unit/test_holdfix_openroad.py -q
 
 tb: tb-cpu
 
