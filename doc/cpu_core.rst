@@ -201,7 +201,7 @@ Clocks
      - edges used
      - logic
    * - ``core_clk``
-     - about 1.0 ns (set near the limit by the flow)
+     - 1.25 ns full, 1.0 ns reduced (near the limit found at the first placement)
      - rising
      - pipeline, caches, core side of the bus interface
    * - ``bus_clk``

@@ -1,4 +1,4 @@
-include = ["signoff/cpu.limits.toml", "signoff/cpu_$config.toml"]
+include = ["signoff/cpu.limits.toml", "signoff/cpu_$config.toml", "signoff/cpu_$variant.toml"]
 name = "cpu-$config-$variant"
 
 [vars]

@@ -64,6 +64,56 @@ The pins are inputs of gates that the flow's timing repair cloned, on nets it le
 stock flow's result and stands in the known issues. Not run on the baseline: signoff's function, logic and decks
 groups, and the two further seeds (stopped, see below).
 
+## The tool branch
+
+`make cpu-ndft` with the stitch arguments of `flow/checks.mk`; its detailed routing was run again after the
+memory kill described under Seeds, from the same global route. The branch does not call the tool's clock-tree
+pass yet, so its shift-mode figures come from the flow's own hold repair.
+
+| stage | wall (min) | peak memory (GB) | std cells | std-cell area (um2) |
+|---|---:|---:|---:|---:|
+| stitch (ndft) | 0.4 | 0.88 | | |
+| cts | 8.8 | 1.66 | 44,852 | 5,284.6 |
+| grt | 21.1 | 2.20 | 45,061 | 5,305.9 |
+| route (second attempt) | 34.8 | 13.82 | | |
+| final | 4.4 | 2.53 | 45,061 | 5,305.9 |
+
+`signoff run signoff/cpu.toml -D config=full -D variant=ndft --only timing,layout --out build/signoff-runs/full-ndft`.
+The worst setup figures leave out the lockup latch's endpoint, which borrows time and is given zero slack by
+OpenSTA; they come from signoff's endpoint tables (`timing/MODE/CORNER/sta.tsv`). No endpoint has negative setup
+or hold slack in either branch, so total negative slack is 0 in both.
+
+| figure (ps, um2) | baseline | ndft | bar |
+|---|---:|---:|---|
+| longest chain (L = 237) | 244 | 237 | 1: met by ndft only |
+| shift hold SS / FF | 36.8 / 7.4 | 21.2 / 2.5 | 2: met in both, by the flow's repair |
+| shift setup SS | 188.2 | 184.2 | 2: met |
+| func setup SS / FF | 0.5 / 281.0 | 10.5 / 280.6 | 3: no worse |
+| func hold SS / FF | 36.8 / 7.4 | 29.6 / 2.5 | 3: 4.9 ps worse at FF; rerun noise not measured |
+| std-cell area | 5,261.9 | 5,255.4 | 3: met (-0.12%) |
+| router violations | 0 | 0 | 3: met (the kit's DRC deck not run) |
+| signoff checks failed | electrical (219 slew pins) | electrical (6 slew pins at 0.3208 ns against 0.32, 16 unbuffered scan-in ports), clocks (4 clock pins at 60.8 ps against 60 at TT) | |
+
+The tool's checks on the routed netlist (`make cpu-ndft-checks`):
+
+    trace: pass (7 s)
+    shift simulation: pass (86 s)
+    replay: pass (15 s)
+    replay equals the run: pass (9 s)
+    5 passed, 0 failed
+
+The trace found the one crossing with its latch: `u_biu.req_out_q_reg[7]` (bus branch, F) through
+`ndft_lockup_3_0` (DLLx1, transparent low, on the bus branch) to a register-file flop (core branch, R).
+
+The scan-in ports were unbuffered because the tool connected each chain's first flop to its port; the tool now
+adds a buffer there, after this run. The clock-slew misses are on the bus-side FIFO storage flops and come from
+the tree the stock CTS built; they are not yet explained. Equivalence with test mode and scan enable held at 0
+has not been run on this branch.
+
+![placement of the full-size core, tool branch](cpu-full-ndft-placement.png)
+
+The lockup latch is the red mark on the right, beside its launch flop of the bus interface.
+
 ## Seeds
 
 The two further seeds (`make cpu-base-seeds`, detailed routing with OR_SEED 2 and 3 from the committed seed's

@@ -49,19 +49,19 @@ folder under `build/signoff-runs/`. Slacks in ps, at the slow (SS) and fast (FF)
 
 | figure | base | ndft |
 |---|---:|---:|
-| func setup SS | 19.6 | 0.0 (a lockup latch borrowing time, see below) |
+| func setup SS | 19.6 | 0.0 reported, 11.3 at the worst flip-flop or macro pin (see below) |
 | func hold SS / FF | 35.9 / 8.8 | 34.2 / 10.1 |
-| shift setup SS | 183.7 | 0.0 (the same latch) |
+| shift setup SS | 183.7 | 0.0 reported, 186.0 at the worst flip-flop or macro pin |
 | shift hold SS / FF | 35.9 / 8.8 | 34.2 / 10.1 |
 | std-cell area (um2) | 1,739.5 | 1,729.9 |
 | router violations | 0 | 0 |
 | checks failed | power, ir (bench) | electrical |
 
 The ndft setup figure is 0.0 in every mode because OpenSTA reports the path into the lockup latch
-`ndft_lockup_6_0` with 107 ps of time borrowed, and gives a borrowing latch a slack of exactly zero. The worst
-flip-flop path of the ndft branch in func mode at SS (`u_biu.u_rsp_fifo.storage_q_reg[0][15]` to
-`w_value_q_reg[13]`) has 396 ps of slack under its crossing bound. The setup figure that bar 3 compares must
-therefore leave out latch endpoints; that comparison is not yet made by a script.
+`ndft_lockup_6_0` with 107 ps of time borrowed, and gives a borrowing latch a slack of exactly zero. Leaving
+out the latch's endpoint in signoff's endpoint table (`timing/MODE/CORNER/sta.tsv`), the worst func setup slack
+at SS is 11.3 ps, at `u_fetch.u_icache.g_way[0].u_data/addr_in[6]`, against 19.6 ps for the baseline. No
+endpoint has negative setup or hold slack in either branch, so total negative slack is 0 in both.
 
 The base branch failed power and ir because the testbench checked that `scan_out` is zero, which no stitched
 netlist keeps; the check was removed from the bench, and the ndft run, made after that, passed both. The ndft
