@@ -65,8 +65,8 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 |---|---|---|
 | specification, review table | written | `doc/specification.rst`, `doc/design_review.rst` |
 | CPU core RTL and testbench | written; 7 runs pass on both configurations, line coverage 99.0% (full) and 99.6% (reduced), 26 of 30 and 18 of 20 signoff mutants caught | `doc/testbench.rst` |
-| stock-stitcher baseline | built and routed on the reduced core; the full-size committed seed routed, extra seeds not finished | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
-| ndft stitch, replay, trace, simgen | built; on the reduced core the routed netlist traces clean against the SCANDEF and STIL, every chain shifts a random pattern, and the change list replays to an equal database | `runs/cpu-reduced.md` |
+| stock-stitcher baseline | routed on the reduced core and on the full-size core's committed seed; extra seeds not run | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
+| ndft stitch, replay, trace, simgen | built; on the reduced and the full-size core the routed netlist traces clean against the SCANDEF and STIL, every chain shifts a random pattern, and the change list replays to an equal database | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft reorder and fix-hold | built and tested on the mini block; not yet part of the CPU flow branches | `doc/specification.rst`, tests |
 | restitch after a netlist drop | not built | |
 | unit tests | 972 pass and one strict expected failure (`make test`) | |
@@ -79,16 +79,30 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | 2 shift hold, worst at FF (ps) | 8.8 | 10.1 | met on both, by the flow's own hold repair; the tool's clock-tree pass did not run |
 | 2 shift setup | met | met | |
 | 3 func hold, worst at FF (ps) | 8.8 | 10.1 | no worse |
-| 3 func setup | 19.6 ps at SS | 396 ps at the worst flop; 0.0 reported for a borrowing lockup latch | not compared by a script yet |
+| 3 func setup, worst at SS (ps) | 19.6 | 11.3 (0.0 reported for a borrowing lockup latch) | 8.3 ps worse; rerun noise not measured |
 | 3 area (um2) | 1,739.5 | 1,729.9 | met (-0.6%) |
 | 3 router violations | 0 | 0 | met; the kit's DRC deck not run |
 | 4 trace, shift simulation | | pass | met |
 | 4 equivalence | | | not run |
 | signoff electrical | pass | fail (unbuffered scan-in ports, since fixed in the tool, not rerun) | open |
 
-### Full-size CPU core
+### Bars on the full-size core (commit e83828a, committed seed)
 
-See `runs/cpu-full.md`.
+Slacks in ps from signoff at the slow (SS) and fast (FF) corners with the 5% derate; total negative slack is 0
+in every mode and corner of both branches.
+
+| bar | base | ndft | state |
+|---|---|---|---|
+| 1 balance: longest chain, L = 237 | 244 | 237 | met by ndft |
+| 2 shift hold SS / FF | 36.8 / 7.4 | 21.2 / 2.5 | met, by the flow's own hold repair |
+| 2 shift setup SS | 188.2 | 184.2 | met |
+| 3 func setup SS | 0.5 | 10.5 | no worse |
+| 3 func hold FF | 7.4 | 2.5 | 4.9 ps worse; rerun noise not measured |
+| 3 area (um2) | 5,261.9 | 5,255.4 | met (-0.12%) |
+| 3 router violations | 0 | 0 | met; the kit's DRC deck not run |
+| 4 trace, shift simulation, replay | | pass | met |
+| 4 equivalence | | | not run |
+| signoff electrical, clocks | electrical fails | electrical and clocks fail | open (known issues 10, 16, 17) |
 
 ## Known issues
 
@@ -131,3 +145,11 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     element's own net, because CTS splits the net.
 15. The stock stitcher builds unbalanced chains in no_mix mode (longest 99 against a balanced 95 on the reduced
     core), as expected of the baseline.
+16. The full-size baseline fails signoff's electrical check on 219 pins whose slew exceeds 0.32 ns, inputs of
+    gates that the flow's timing repair cloned. The tool branch has 6 such pins, at 0.3208 ns.
+17. The full-size tool branch fails signoff's clock-slew limit at the typical corner on 4 clock pins of the bus
+    FIFO storage (60.8 ps against 60); the baseline passes it. The tree is the stock CTS's; the cause is not yet
+    found.
+18. The CPU flow's SDC sets no asynchronous clock group between core_clk and bus_clk, because signoff treats one
+    as removing the bound on the crossings; they are bounded by set_max_delay with set_false_path -hold instead.
+
