@@ -117,8 +117,8 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
 3. The CPU core is smaller than its estimates: 34,627 cells after synthesis at full size against about 45,000,
    and 13,413 in the reduced configuration against about 5,000. The designs were neither padded nor cut. The
    reduced count exceeds 1.5 times the planned 5,000, which signoff's size check fails.
-4. CI takes longer than its twenty-minute aim: on a shared machine the reduced core's detailed routing took 14 to
-   31 minutes, and the whole of `make ci` is expected near 45 minutes.
+4. CI takes longer than its twenty-minute aim: a rehearsal of `.ci/run` in a fresh clone took 32 minutes on a
+   shared machine, 15 of them in the reduced core's detailed routing (`runs/ci.md`).
 5. The planted-fault table (`tests/faults/faults.csv`) is committed, but `make faults` is not yet part of
    `make ci`. Its last run caught F002 and F004, missed F001 (fix-hold had no test then; it has now) and could not
    run F005 (its check named a configuration that did not exist; now corrected, not rerun).
