@@ -22,8 +22,11 @@ test-clocktree-openroad:
 
 tb: tb-cpu
 
-# the continuous-integration run: unit tests, bench, and the reduced CPU core through the tool's flow
-ci: test tb-cpu ci-reduced
+# the continuous-integration run: unit tests, bench, and the reduced CPU core through the tool's flow, side by
+# side, the flow with every core the machine has
+CI_CORES ?= $(shell nproc)
+ci:
+	$(MAKE) -j3 --output-sync=target test tb-cpu ci-reduced FLOW_CORES=$(CI_CORES)
 
 .PHONY: ci-reduced
 ci-reduced:

@@ -629,3 +629,41 @@ The following flops are left off the chains.
 
 This leaves about 3,780 scan flops in the full configuration, a balanced chain length of about 237, and about
 1,520 in the reduced one, a length of about 95.
+
+Flow branches
+-------------
+
+Both branches start from one placed database, made by ORFS on the asap7 platform with the settings in
+``flow/common.mk`` and ``flow/cpu/config.mk``, and end with a routed and extracted database. Each stage keeps its
+database under ``build/`` and is redone when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - baseline (``make cpu-base``)
+     - tool branch (``make cpu-ndft-run``)
+   * - stitch
+     - the stock stitcher on the placed database, scan enable free in the flow's SDC (mode ``flow``)
+     - ``ndft stitch``, then ``ndft func-paths`` on the stitched netlist; the flow's SDC is read in mode ``func``
+       with the proved false paths added (``flow/scripts/ndft_flow.sdc``)
+   * - CTS and repair
+     - the stock tree, then setup and hold repair of functional and shift paths
+     - the stock tree, then setup and hold repair of functional paths
+   * - clock-tree pass
+     -
+     - ``ndft reorder`` and ``ndft fix-hold`` on the flow's CTS database, timing shift mode with the SDC in mode
+       ``shift``
+   * - global and detailed route
+     - the stock steps with their repair
+     - the stock steps with their repair
+   * - post-route repair
+     -
+     - ``ndft fix-hold --eco`` on the routed database
+   * - final
+     - the stock final stage
+     - the stock final stage
+
+The hold cells of the tool's repair are the HB delay cells and ``BUFx2`` in the three Vt flavours, with a hold
+margin of 10 ps at both corners (``flow/cpu/scan.tcl``). The baseline's extra placement seeds
+(``make cpu-base-seeds``) share synthesis and floorplan with the committed seed.

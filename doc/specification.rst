@@ -11,8 +11,10 @@ the one that was applied.
 Commands
 ========
 
-Every command exists as a command-line program (``bin/ndft``) and as a Tcl procedure in the ``ndft`` namespace,
-which an ORFS hook can call in its running session. The command-line form starts its own ``openroad`` process.
+Every command exists as a command-line program (``bin/ndft``). The commands that edit or read a database
+(``stitch``, ``reorder``, ``fix-hold``, ``replay`` and ``dbdiff``) are also Tcl procedures in the ``ndft``
+namespace, which an ORFS hook can call in its running session. Their command-line form starts its own
+``openroad`` process. ``trace``, ``simgen`` and ``func-paths`` read netlists and run in Python alone.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +47,10 @@ which an ORFS hook can call in its running session. The command-line form starts
      - any
      - STIL, Verilog netlist
      - a Verilator testbench that loads and unloads every chain
+   * - ``ndft func-paths``
+     - any
+     - Verilog netlist, Liberty, constraints
+     - SDC of the functional-mode false paths, report; exit status 1 if any pin is not proved
    * - ``ndft dbdiff``
      - any
      - two databases
@@ -65,7 +71,7 @@ Command-line options:
      - all but dbdiff
      - a Liberty file; repeated, or a quoted list. ``.gz`` files are read as they are.
    * - ``--constraints FILE``
-     - stitch, reorder, fix-hold, trace
+     - stitch, reorder, fix-hold, trace, func-paths
      - the scan constraints (Tcl, see Constraints)
    * - ``--sdc FILE``
      - reorder, fix-hold
@@ -80,14 +86,17 @@ Command-line options:
      - replay
      - change list to apply
    * - ``--netlist FILE``, ``--top NAME``
-     - trace, simgen
+     - trace, simgen, func-paths
      - Verilog netlist and its top module
    * - ``--scandef FILE``, ``--stil FILE``
      - trace, simgen
      - the files to compare or to generate from
    * - ``--report FILE``
-     - trace
-     - trace report
+     - trace, func-paths
+     - the command's report
+   * - ``--out FILE``
+     - func-paths
+     - SDC of the proved false paths
 
 Inside ``openroad`` the same commands are ``ndft::stitch``, ``ndft::replay`` and so on, with the same options
 written with one dash (``-constraints``, ``-out_dir``). They work on the design already loaded, with its Liberty
@@ -103,7 +112,7 @@ Tcl form raises a Tcl error with the same text), and writes no database and no c
    * - code
      - condition
    * - NDFT-101
-     - no scan flop can be chained
+     - no scan flop can be chained, or the netlist holds no instance of a scan cell
    * - NDFT-102
      - more chains declared than flops to chain
    * - NDFT-103
@@ -489,6 +498,91 @@ the list holds ``remove_inst`` and ``add_inst`` for each filler that changed. Ex
 run in processes of their own. The fix-hold report adds ``shift_timing`` (before and after, per corner) and the
 passes or rounds with the cells added, their times and the router's violations.
 
+Functional-mode false paths
+===========================
+
+In functional mode the block's SDC holds the scan-enable port at 0, but the ASAP7 scan flops (SDFH, SDFL) check
+setup and hold on SI whatever the value of SE. The flow's hold repair would therefore pad every scan input in
+functional mode, although a scan input cannot change its flop while SE is 0 and the clock-tree pass repairs the
+same pins for shift. ``ndft func-paths`` proves from the netlist and Liberty that these pins play no part in
+functional mode, and writes them as false paths for the flow's functional-mode constraints. It runs in Python
+alone and has no Tcl form.
+
+The candidates are the scan-in pin of every instance of a scan cell, chained or not, and the D pin (the
+``data_in`` pin of the latch group) of every instance of a master named by ``set_lockup_cells``. A scan-in pin is
+proved when both conditions hold:
+
+1. The scan-enable pin of the flop is driven from the scan-enable port through buffers and inverters only, with
+   an even number of inversions, so the pin is 0 whenever the port is 0. A buffer or inverter is a
+   combinational cell with one input and one output whose Liberty function is that input or its inverse, which
+   takes in the delay cells.
+2. The next state of the cell's ff group, with the scan-enable pin at 0, is the same for the scan-in pin at 0 and
+   at 1.
+
+The D pin of a lockup latch is proved when its output reaches at least one load, and every load reached from it
+through buffers and inverters is a proved scan-in pin or the D pin of another proved lockup latch. Buffers and
+delay cells in front of a scan-in pin (the ``ndft_hold_<n>`` cells among them) are not candidates, because the
+false path ends at the scan-in pin itself.
+
+A pin that is not proved is reported with one reason. The scan-enable path is walked from the pin towards the
+port and stops at its first problem, and the cell's next state is checked after it. A scan cell whose master is
+missing from the Liberty files is reported as ``no_flop_model`` before its path is walked. ``sdc_name`` is checked only
+for pins that are otherwise proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - condition
+   * - ``enable_driver``
+     - the scan-enable pin is unconnected, or a net on its path has no driver or several
+   * - ``enable_constant``
+     - the path reaches a tie cell or a constant
+   * - ``enable_port``
+     - the path reaches a port other than the scan-enable port
+   * - ``enable_logic``
+     - the path passes a cell that is not a buffer or inverter (a gate, a register, a macro, or a master missing
+       from Liberty)
+   * - ``enable_inverted``
+     - the path holds an odd number of inversions
+   * - ``no_flop_model``
+     - the master is missing from Liberty, has no ff group, or lacks the declared scan-in or scan-enable pin (for
+       a lockup latch, it has no latch group with exactly one data pin)
+   * - ``scan_in_live``
+     - with the scan-enable pin at 0 the next state still depends on the scan-in pin
+   * - ``latch_fanout``
+     - the output of a lockup latch reaches a port, a pin that is not a candidate, a candidate that is not
+       proved, or no load at all
+   * - ``sdc_name``
+     - the pin's name holds white space, a brace or a backslash, which the SDC cannot carry
+
+The SDC file (``--out``) begins with a comment line saying that it is generated by ``ndft func-paths`` and holds
+only while the scan-enable port is 0. Every other line belongs to a ``set_false_path -to [get_pins {...}]``
+command, which names up to 200 proved pins explicitly as ``instance/pin``, one a line and without wildcards.
+Scan-in pins come first and lockup latch inputs after them, each sorted by instance name. The flow's tool branch
+reads this file in functional mode only, after the block's own SDC. It must never be read in shift mode, where
+these pins carry the chains.
+
+The report (``--report``, and the same text on standard output) gives the inputs, the counts and one line for
+every pin not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - contents
+   * - summary
+     - scan-in pins and lockup latch inputs, each with its candidates and how many were proved
+   * - not proved
+     - each such pin, its reason and the cell or net where the proof stopped
+   * - last line
+     - ``func-paths PASS`` or ``func-paths FAIL``, followed by the counts
+
+The exit status is 0 when every candidate is proved. It is 1 when any is not, and the SDC then holds the proved
+pins only. Unreadable input gives status 2 and writes neither file: NDFT-109 for the netlist, Liberty or
+constraints, NDFT-107 when the scan-enable port is not an input of the top module, NDFT-101 when the netlist holds
+no instance of a scan cell, and NDFT-105 for usage errors and incomplete constraints.
+
 Netlist drops
 =============
 
@@ -635,6 +729,11 @@ and fast corners with a 5% derate, against the baseline (the stock stitcher with
      - every chain loads and unloads a random pattern
 
 Rerun noise is the spread (largest less smallest) of each figure over the baseline's three placement seeds.
+
+OpenROAD's global placer takes no seed, so a placement seed other than the committed one (seed 1) perturbs the
+start of global placement. The flow's initial placement is made as usual, every movable standard cell is then
+moved by up to 10 um in x and in y, at random with Tcl's generator seeded by the seed number, and the Nesterov
+placement starts from there. Synthesis and floorplan are shared, and the seed is also the detailed router's.
 
 CPU core test block
 ===================

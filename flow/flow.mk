@@ -35,16 +35,25 @@ FLOW_WORK_cpu := $(FLOW_BUILD)/cpu/full
 FLOW_DESIGN_cpu := cpu_core
 FLOW_SETTINGS_cpu := CPU_CONFIG=full
 
-# the tool's branch times functional paths alone, the stock branch leaves the test pins free
-FLOW_MODE_base := flow
-FLOW_MODE_ndft := func
+# the tool's sources: a stage that runs the tool is redone when they change
+NDFT_STAMP_FILES := $(addprefix --file ,$(NDFT) $(sort $(wildcard $(FLOW_ROOT)/ndft/*.py $(FLOW_ROOT)/ndft/tcl/*.tcl)))
+
+# the tool's branch times functional paths alone (mode func), a baseline leaves the test pins free (mode flow)
+
+# the tool's branch reads the block's SDC through flow/scripts/ndft_flow.sdc, which adds the proved false paths
+FLOW_BLOCK_SDC_mini := $(FLOW_ROOT)/tests/cases/mini/mini.sdc
+FLOW_BLOCK_SDC_cpu-reduced := $(FLOW_ROOT)/flow/cpu/cpu_core.sdc
+FLOW_BLOCK_SDC_cpu := $(FLOW_ROOT)/flow/cpu/cpu_core.sdc
+$(foreach block,mini cpu-reduced cpu,$(eval FLOW_BLOCK_VARIANT_SETTINGS_$(block)_ndft := \
+	FLOW_SDC=$(FLOW_ROOT)/flow/scripts/ndft_flow.sdc NDFT_BLOCK_SDC=$(FLOW_BLOCK_SDC_$(block)) \
+	NDFT_FUNC_PATHS=$(FLOW_WORK_$(block))/results/asap7/$(FLOW_DESIGN_$(block))/ndft/stitch/func_paths.sdc))
 
 # $(call flow_orfs,block,variant,seed,mode): ORFS's own Makefile on one variant, apart from this make's flags
 flow_orfs = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL TMPDIR=/tmp \
 	make --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG_$(1)) WORK_HOME=$(FLOW_WORK_$(1)) FLOW_VARIANT=$(2) \
 	FLOW_ROOT=$(FLOW_ROOT) NUM_CORES=$(FLOW_CORES) OR_SEED=$(3) OR_K=$(FLOW_OR_K) FLOW_SDC_MODE=$(4) \
-	'DONT_USE_CELLS=$(FLOW_DONT_USE_CELLS)' $(FLOW_SETTINGS_$(1))
+	'DONT_USE_CELLS=$(FLOW_DONT_USE_CELLS)' $(FLOW_SETTINGS_$(1)) $(FLOW_VARIANT_SETTINGS_$(2)) $(FLOW_BLOCK_VARIANT_SETTINGS_$(1)_$(2))
 
 flow_results = $(FLOW_WORK_$(1))/results/asap7/$(FLOW_DESIGN_$(1))/$(2)
 
@@ -73,16 +82,16 @@ endef
 # $(call flow_timed,block,variant,stage,seed,mode,ORFS targets)
 flow_timed = $(FLOW_TIME) -o $(FLOW_WORK_$(1))/times/$(2)/$(3).txt $(call flow_orfs,$(1),$(2),$(4),$(5)) $(6)
 
-# $(call flow_branch_tail,block,branch): the stock flow after the stitch, the same for both branches
+# $(call flow_branch_tail,block,variant,seed,mode): the stock flow after the stitch, the same for every baseline
 define flow_branch_tail
-$(call flow_stage,$(1),$(2),cts,cts,$(FLOW_WORK_$(1))/stamps/$(2)/stitch.done,$(FLOW_SEED),$(FLOW_MODE_$(2)),,\
-	$(call flow_timed,$(1),$(2),cts,$(FLOW_SEED),$(FLOW_MODE_$(2)),do-cts))
-$(call flow_stage,$(1),$(2),grt,grt,$(FLOW_WORK_$(1))/stamps/$(2)/cts.done,$(FLOW_SEED),$(FLOW_MODE_$(2)),,\
-	$(call flow_timed,$(1),$(2),grt,$(FLOW_SEED),$(FLOW_MODE_$(2)),do-5_1_grt))
-$(call flow_stage,$(1),$(2),route,route,$(FLOW_WORK_$(1))/stamps/$(2)/grt.done,$(FLOW_SEED),$(FLOW_MODE_$(2)),,\
-	$(call flow_timed,$(1),$(2),route,$(FLOW_SEED),$(FLOW_MODE_$(2)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(call flow_stage,$(1),$(2),final,final,$(FLOW_WORK_$(1))/stamps/$(2)/route.done,$(FLOW_SEED),$(FLOW_MODE_$(2)),,\
-	$(call flow_timed,$(1),$(2),final,$(FLOW_SEED),$(FLOW_MODE_$(2)),do-finish do-gds))
+$(call flow_stage,$(1),$(2),cts,cts,$(FLOW_WORK_$(1))/stamps/$(2)/stitch.done,$(3),$(4),,\
+	$(call flow_timed,$(1),$(2),cts,$(3),$(4),do-cts))
+$(call flow_stage,$(1),$(2),grt,grt,$(FLOW_WORK_$(1))/stamps/$(2)/cts.done,$(3),$(4),,\
+	$(call flow_timed,$(1),$(2),grt,$(3),$(4),do-5_1_grt))
+$(call flow_stage,$(1),$(2),route,route,$(FLOW_WORK_$(1))/stamps/$(2)/grt.done,$(3),$(4),,\
+	$(call flow_timed,$(1),$(2),route,$(3),$(4),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(call flow_stage,$(1),$(2),final,final,$(FLOW_WORK_$(1))/stamps/$(2)/route.done,$(3),$(4),,\
+	$(call flow_timed,$(1),$(2),final,$(3),$(4),do-finish do-gds))
 
 .PHONY: $(1)-$(2)-stitch $(1)-$(2)-cts $(1)-$(2)-grt $(1)-$(2)-route $(1)-$(2)-final $(1)-$(2)
 $(1)-$(2)-stitch: $(FLOW_WORK_$(1))/stamps/$(2)/stitch.done
@@ -90,24 +99,75 @@ $(1)-$(2)-cts: $(FLOW_WORK_$(1))/stamps/$(2)/cts.done
 $(1)-$(2)-grt: $(FLOW_WORK_$(1))/stamps/$(2)/grt.done
 $(1)-$(2)-route: $(FLOW_WORK_$(1))/stamps/$(2)/route.done
 $(1)-$(2)-final: $(FLOW_WORK_$(1))/stamps/$(2)/final.done
-$(1)-$(2): $(1)-$(2)-final
-	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage_report.py $(FLOW_WORK_$(1)) place $(2)
 endef
 
-# $(call flow_seed,block,seed): ORFS hands OR_SEED to detailed routing alone, so another seed starts from
-# the committed seed's global route
+# $(call flow_ndft_tail,block): the tool's branch after its stitch. The flow's CTS and its repairs time
+# functional paths alone; the tool's clock-tree pass (reorder, fix-hold) follows CTS on the flow's database
+# (4_cts_flow.odb), and its post-route repair (fix-hold --eco) follows routing (5_route_flow.odb), each writing
+# the database that the next stage of the flow reads. The ndft commands take their arguments from
+# NDFT_CLOCKTREE_ARGS, NDFT_REORDER_ARGS, NDFT_FIXHOLD_ARGS and NDFT_ECO_ARGS.
+define flow_ndft_tail
+$(call flow_stage,$(1),ndft,cts,cts,$(FLOW_WORK_$(1))/stamps/ndft/stitch.done,$(FLOW_SEED),func,,\
+	$(call flow_timed,$(1),ndft,cts,$(FLOW_SEED),func,do-cts) && \
+	cp $(call flow_results,$(1),ndft)/4_cts.odb $(call flow_results,$(1),ndft)/4_cts_flow.odb)
+$(call flow_stage,$(1),ndft,clocktree,cts,$(FLOW_WORK_$(1))/stamps/ndft/cts.done,$(FLOW_SEED),func,\
+	--value NDFT_CLOCKTREE_ARGS='$(NDFT_CLOCKTREE_ARGS) $(NDFT_REORDER_ARGS) $(NDFT_FIXHOLD_ARGS)' $(NDFT_STAMP_FILES),\
+	@test -n '$(NDFT_CLOCKTREE_ARGS)' || { echo 'NDFT_CLOCKTREE_ARGS is empty'; exit 1; } && \
+	rm -rf $(call flow_results,$(1),ndft)/reorder $(call flow_results,$(1),ndft)/fixhold && \
+	$(FLOW_TIME) -o $(FLOW_WORK_$(1))/times/ndft/reorder.txt env FLOW_SDC_MODE=shift PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(FLOW_SETTINGS_$(1)) $(NDFT) reorder $(NDFT_CLOCKTREE_ARGS) $(NDFT_REORDER_ARGS) \
+	  --db $(call flow_results,$(1),ndft)/4_cts_flow.odb --out-dir $(call flow_results,$(1),ndft)/reorder \
+	  --out-db $(call flow_results,$(1),ndft)/reorder/reordered.odb && \
+	$(FLOW_TIME) -o $(FLOW_WORK_$(1))/times/ndft/fixhold.txt env FLOW_SDC_MODE=shift PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(FLOW_SETTINGS_$(1)) $(NDFT) fix-hold $(NDFT_CLOCKTREE_ARGS) $(NDFT_FIXHOLD_ARGS) \
+	  --db $(call flow_results,$(1),ndft)/reorder/reordered.odb --out-dir $(call flow_results,$(1),ndft)/fixhold \
+	  --out-db $(call flow_results,$(1),ndft)/4_cts.odb)
+$(call flow_stage,$(1),ndft,grt,grt,$(FLOW_WORK_$(1))/stamps/ndft/clocktree.done,$(FLOW_SEED),func,,\
+	$(call flow_timed,$(1),ndft,grt,$(FLOW_SEED),func,do-5_1_grt))
+$(call flow_stage,$(1),ndft,route,route,$(FLOW_WORK_$(1))/stamps/ndft/grt.done,$(FLOW_SEED),func,,\
+	$(call flow_timed,$(1),ndft,route,$(FLOW_SEED),func,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) && \
+	cp $(call flow_results,$(1),ndft)/5_route.odb $(call flow_results,$(1),ndft)/5_route_flow.odb)
+$(call flow_stage,$(1),ndft,eco,route,$(FLOW_WORK_$(1))/stamps/ndft/route.done,$(FLOW_SEED),func,\
+	--value NDFT_ECO_ARGS='$(NDFT_CLOCKTREE_ARGS) $(NDFT_ECO_ARGS)' $(NDFT_STAMP_FILES),\
+	@test -n '$(NDFT_ECO_ARGS)' || { echo 'NDFT_ECO_ARGS is empty'; exit 1; } && \
+	rm -rf $(call flow_results,$(1),ndft)/eco && \
+	$(FLOW_TIME) -o $(FLOW_WORK_$(1))/times/ndft/eco.txt env FLOW_SDC_MODE=shift PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(FLOW_SETTINGS_$(1)) $(NDFT) fix-hold --eco $(NDFT_CLOCKTREE_ARGS) $(NDFT_ECO_ARGS) \
+	  --db $(call flow_results,$(1),ndft)/5_route_flow.odb --out-dir $(call flow_results,$(1),ndft)/eco \
+	  --out-db $(call flow_results,$(1),ndft)/5_route.odb)
+$(call flow_stage,$(1),ndft,final,final,$(FLOW_WORK_$(1))/stamps/ndft/eco.done,$(FLOW_SEED),func,,\
+	$(call flow_timed,$(1),ndft,final,$(FLOW_SEED),func,do-finish do-gds))
+
+.PHONY: $(1)-ndft-stitch $(1)-ndft-cts $(1)-ndft-clocktree $(1)-ndft-grt $(1)-ndft-route $(1)-ndft-eco $(1)-ndft-final $(1)-ndft
+$(1)-ndft-stitch: $(FLOW_WORK_$(1))/stamps/ndft/stitch.done
+$(1)-ndft-cts: $(FLOW_WORK_$(1))/stamps/ndft/cts.done
+$(1)-ndft-clocktree: $(FLOW_WORK_$(1))/stamps/ndft/clocktree.done
+$(1)-ndft-grt: $(FLOW_WORK_$(1))/stamps/ndft/grt.done
+$(1)-ndft-route: $(FLOW_WORK_$(1))/stamps/ndft/route.done
+$(1)-ndft-eco: $(FLOW_WORK_$(1))/stamps/ndft/eco.done
+$(1)-ndft-final: $(FLOW_WORK_$(1))/stamps/ndft/final.done
+$(1)-ndft: $(1)-ndft-final
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage_report.py $(FLOW_WORK_$(1)) place ndft
+endef
+
+# $(call flow_seed,block,seed): the baseline from a placement of its own. OpenROAD's global placer takes no
+# seed, so flow/scripts/place_seed.tcl perturbs the start of global placement with a seeded jitter; the seed
+# also goes to detailed routing (OR_SEED). Synthesis and floorplan are the committed seed's.
+FLOW_PLACE_JITTER := 10
+$(foreach seed,$(FLOW_EXTRA_SEEDS),$(eval FLOW_VARIANT_SETTINGS_place-seed$(seed) := FLOW_PLACE_SEED=$(seed) \
+	FLOW_PLACE_JITTER=$(FLOW_PLACE_JITTER) PRE_GLOBAL_PLACE_TCL=$(FLOW_ROOT)/flow/scripts/place_seed.tcl))
 define flow_seed
-$(call flow_stage,$(1),base-seed$(2),route,route,$(FLOW_WORK_$(1))/stamps/base/grt.done,$(2),flow,,\
-	mkdir -p $(call flow_results,$(1),base-seed$(2)) && \
-	cp $(call flow_results,$(1),base)/5_1_grt.odb $(call flow_results,$(1),base)/5_1_grt.sdc \
-	  $(call flow_results,$(1),base-seed$(2))/ && \
-	$(call flow_timed,$(1),base-seed$(2),route,$(2),flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(call flow_stage,$(1),base-seed$(2),final,final,$(FLOW_WORK_$(1))/stamps/base-seed$(2)/route.done,$(2),flow,,\
-	$(call flow_timed,$(1),base-seed$(2),final,$(2),flow,do-finish do-gds))
+$(call flow_stage,$(1),place-seed$(2),place,place,$(FLOW_WORK_$(1))/stamps/place/floorplan.done,$(2),flow,,\
+	mkdir -p $(call flow_results,$(1),place-seed$(2)) && \
+	cp $(call flow_results,$(1),place)/2_floorplan.odb $(call flow_results,$(1),place)/2_floorplan.sdc \
+	  $(call flow_results,$(1),place-seed$(2))/ && \
+	$(call flow_timed,$(1),place-seed$(2),place,$(2),flow,do-place))
+$(call flow_stage,$(1),base-seed$(2),stitch,place,$(FLOW_WORK_$(1))/stamps/place-seed$(2)/place.done,$(2),flow,\
+	--file $(FLOW_ROOT)/flow/scripts/stitch_stock.tcl --file $(FLOW_ROOT)/flow/scripts/liberty_testcell.py,\
+	$(call flow_timed,$(1),base-seed$(2),stitch,$(2),flow,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/stitch_stock.tcl \
+	  RUN_LOG_NAME_STEM=3_9_stitch FLOW_PLACED_DB=$(call flow_results,$(1),place-seed$(2))/3_place.odb))
+$(call flow_branch_tail,$(1),base-seed$(2),$(2),flow)
 
 .PHONY: $(1)-base-seed$(2)
 $(1)-base-seed$(2): $(FLOW_WORK_$(1))/stamps/base-seed$(2)/final.done
-	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage_report.py $(FLOW_WORK_$(1)) place base base-seed$(2)
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage_report.py $(FLOW_WORK_$(1)) place-seed$(2) base-seed$(2)
 endef
 
 # $(call flow_block,block)
@@ -128,15 +188,24 @@ $(call flow_stage,$(1),base,stitch,place,$(FLOW_WORK_$(1))/stamps/place/place.do
 # hook for the tool: its stitch writes ndft/3_place.odb from place/3_place.odb, then the branch's
 # functional-mode constraints are written beside it
 $(call flow_stage,$(1),ndft,stitch,place,$(FLOW_WORK_$(1))/stamps/place/place.done,$(FLOW_SEED),func,\
-	--value NDFT_STITCH_ARGS='$(NDFT_STITCH_ARGS)' --file $(FLOW_ROOT)/flow/scripts/branch_sdc.tcl,\
+	--value NDFT_STITCH_ARGS='$(NDFT_STITCH_ARGS) $(NDFT_FUNCPATHS_ARGS)' --file $(FLOW_ROOT)/flow/scripts/branch_sdc.tcl \
+	--file $(FLOW_ROOT)/flow/scripts/branch_netlist.tcl $(NDFT_STAMP_FILES),\
 	@test -n '$(NDFT_STITCH_ARGS)' || { echo 'NDFT_STITCH_ARGS is empty'; exit 1; } && \
 	mkdir -p $(call flow_results,$(1),ndft) && \
 	$(FLOW_TIME) -o $(FLOW_WORK_$(1))/times/ndft/stitch.txt $(NDFT) stitch $(NDFT_STITCH_ARGS) && \
+	$(call flow_orfs,$(1),ndft,$(FLOW_SEED),func) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/branch_netlist.tcl \
+	  RUN_LOG_NAME_STEM=3_9_branch_netlist && \
+	$(FLOW_TIME) -o $(FLOW_WORK_$(1))/times/ndft/func_paths.txt $(NDFT) func-paths $(NDFT_FUNCPATHS_ARGS) \
+	  --netlist $(call flow_results,$(1),ndft)/stitch/3_place.v --out $(call flow_results,$(1),ndft)/stitch/func_paths.sdc \
+	  --report $(call flow_results,$(1),ndft)/stitch/func_paths.txt && \
 	$(call flow_orfs,$(1),ndft,$(FLOW_SEED),func) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/branch_sdc.tcl \
 	  RUN_LOG_NAME_STEM=3_9_branch_sdc)
 
-$(call flow_branch_tail,$(1),base)
-$(call flow_branch_tail,$(1),ndft)
+$(call flow_branch_tail,$(1),base,$(FLOW_SEED),flow)
+.PHONY: $(1)-base
+$(1)-base: $(1)-base-final
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/scripts/stage_report.py $(FLOW_WORK_$(1)) place base
+$(call flow_ndft_tail,$(1))
 $(foreach seed,$(FLOW_EXTRA_SEEDS),$(call flow_seed,$(1),$(seed))$(flow_newline))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-base-seeds $(1)-report

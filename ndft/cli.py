@@ -257,6 +257,11 @@ def run_simgen(args):
                       run_simulation=args.run, models=args.models, cell_models=args.cell_models, jobs=args.jobs)
 
 
+def run_func_paths(args):
+    funcpaths = _module("ndft.funcpaths")
+    return funcpaths.run(args.netlist, args.lib, args.constraints, args.out, top=args.top, report=args.report)
+
+
 def build_parser():
     parser = Parser(prog="ndft", description="Scan chain stitching for placed ASAP7 blocks.")
     parser.add_argument("--version", action="version", version=f"ndft {__version__}")
@@ -324,6 +329,14 @@ def build_parser():
     simgen.add_argument("--cell-models", help="folder of the platform's cell models")
     simgen.add_argument("--jobs", type=int, default=2)
     simgen.set_defaults(handler=run_simgen)
+
+    func_paths = commands.add_parser("func-paths", help="prove the scan inputs to be false paths in functional mode")
+    for option in ("--netlist", "--constraints", "--out"):
+        func_paths.add_argument(option, required=True)
+    func_paths.add_argument("--report")
+    func_paths.add_argument("--top")
+    func_paths.add_argument("--lib", action="append", required=True)
+    func_paths.set_defaults(handler=run_func_paths)
     return parser
 
 

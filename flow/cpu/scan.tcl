@@ -17,3 +17,7 @@ ndft::set_buffer_cell BUFx2_ASAP7_75t_R
 # flops left off: the FIFO pointers' synchronizer stages and the dont-touch spares
 ndft::set_synchronizer -instances {*.u_sync_rptr.* *.u_sync_wptr.*}
 ndft::set_dont_touch_policy exclude
+
+# shift-hold repair after CTS and routing
+ndft::set_hold_cells {HB*_ASAP7_75t_* BUFx2_ASAP7_75t_*}
+ndft::set_hold_margin 0.01

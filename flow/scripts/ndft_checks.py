@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks of the tool's branch after routing: trace, shift simulation and replay."""
+"""Checks of the tool's branch after routing: trace, false-path proof, shift simulation and replays."""
 import argparse
 import glob
 import os
@@ -55,13 +55,33 @@ def main():
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default=None)
+    parser.add_argument("--clock-tree-pass", action="store_true",
+                        help="the branch ran reorder, fix-hold and fix-hold --eco: trace their chains, replay each pass")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     stitch = os.path.join(args.results, "stitch")
-    for path in (os.path.join(args.results, "6_final.odb"), os.path.join(stitch, "scan.def"),
-                 os.path.join(stitch, "scan.stil"), os.path.join(stitch, "changes.tcl"),
-                 os.path.join(args.results, "3_place.odb"), args.placed, args.constraints):
+    reorder = os.path.join(args.results, "reorder")
+    fixhold = os.path.join(args.results, "fixhold")
+    eco = os.path.join(args.results, "eco")
+
+    # each pass of the branch: its input database, change list and output database
+    passes = [("stitch", args.placed, os.path.join(stitch, "changes.tcl"), os.path.join(args.results, "3_place.odb"))]
+    if args.clock_tree_pass:
+        passes += [
+            ("reorder", os.path.join(args.results, "4_cts_flow.odb"), os.path.join(reorder, "changes.tcl"),
+             os.path.join(reorder, "reordered.odb")),
+            ("fix-hold", os.path.join(reorder, "reordered.odb"), os.path.join(fixhold, "changes.tcl"),
+             os.path.join(args.results, "4_cts.odb")),
+            ("fix-hold --eco", os.path.join(args.results, "5_route_flow.odb"), os.path.join(eco, "changes.tcl"),
+             os.path.join(args.results, "5_route.odb")),
+        ]
+    chains = reorder if args.clock_tree_pass else stitch
+    required = [os.path.join(args.results, "6_final.odb"), os.path.join(chains, "scan.def"),
+                os.path.join(chains, "scan.stil"), args.constraints]
+    for _, source, changes, result in passes:
+        required += [source, changes, result]
+    for path in required:
         if not os.path.exists(path):
             raise SystemExit(f"missing input: {path}")
     libraries = slow_libraries()
@@ -78,26 +98,34 @@ def main():
     top = ["--top", args.top] if args.top else []
     run("trace", NDFT + ["trace", "--netlist", netlist, *top, *library_args,
                          "--constraints", args.constraints,
-                         "--scandef", os.path.join(stitch, "scan.def"),
-                         "--stil", os.path.join(stitch, "scan.stil"),
+                         "--scandef", os.path.join(chains, "scan.def"),
+                         "--stil", os.path.join(chains, "scan.stil"),
                          "--report", os.path.join(args.out, "trace.txt")],
         os.path.join(args.out, "trace.log"), results)
 
-    run("shift simulation", NDFT + ["simgen", "--stil", os.path.join(stitch, "scan.stil"),
+    run("functional false paths", NDFT + ["func-paths", "--netlist", netlist, *top, *library_args,
+                                          "--constraints", args.constraints,
+                                          "--out", os.path.join(args.out, "func_paths.sdc"),
+                                          "--report", os.path.join(args.out, "func_paths.txt")],
+        os.path.join(args.out, "func_paths.log"), results)
+
+    run("shift simulation", NDFT + ["simgen", "--stil", os.path.join(chains, "scan.stil"),
                                     "--netlist", netlist, *top, "--out-dir", os.path.join(args.out, "sim"),
                                     "--models", os.path.join(ROOT, "rtl", "models"), "--run", "--jobs", "4"],
         os.path.join(args.out, "simgen.log"), results)
 
-    replayed = os.path.join(args.out, "replay.odb")
-    if os.path.exists(replayed):
-        os.remove(replayed)
-    if run("replay", NDFT + ["replay", "--db", args.placed, "--changes", os.path.join(stitch, "changes.tcl"),
-                             "--out-db", replayed, *library_args],
-           os.path.join(args.out, "replay.log"), results):
-        run("replay equals the run", NDFT + ["dbdiff", replayed, os.path.join(args.results, "3_place.odb")],
-            os.path.join(args.out, "dbdiff.log"), results)
-    else:
-        results.append(("replay equals the run", False, 0.0, "not run: the replay failed"))
+    for name, source, changes, result in passes:
+        tag = name.replace(" --", "-").replace(" ", "-")
+        replayed = os.path.join(args.out, f"replay-{tag}.odb")
+        if os.path.exists(replayed):
+            os.remove(replayed)
+        if run(f"replay of {name}", NDFT + ["replay", "--db", source, "--changes", changes,
+                                            "--out-db", replayed, *library_args],
+               os.path.join(args.out, f"replay-{tag}.log"), results):
+            run(f"replay of {name} equals the run", NDFT + ["dbdiff", replayed, result],
+                os.path.join(args.out, f"dbdiff-{tag}.log"), results)
+        else:
+            results.append((f"replay of {name} equals the run", False, 0.0, "not run: the replay failed"))
 
     passed = sum(1 for _, good, _, _ in results if good)
     failed = len(results) - passed
