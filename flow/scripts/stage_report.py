@@ -8,7 +8,14 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["synth", "floorplan", "place", "stitch", "cts", "grt", "route", "final"]
+STAGES = ["synth", "floorplan", "place", "stitch", "func_paths", "cts", "reorder", "fixhold", "grt", "route", "eco",
+          "final"]
+
+# the make stage whose mark covers each timed step
+MARK = {"func_paths": "stitch", "reorder": "clocktree", "fixhold": "clocktree"}
+
+# the tool's report of each timed step of the clock-tree pass
+TOOL_REPORTS = {"reorder": "reorder", "fixhold": "fixhold", "eco": "eco"}
 
 # ORFS metrics file and key prefix of each stage's closing figures
 METRICS = {
@@ -98,6 +105,17 @@ def stitch_figures(reports, results):
     return {"chains": len(lengths), "flops": sum(lengths), "longest": max(lengths) if lengths else None}
 
 
+def tool_figures(results, step):
+    path = results / TOOL_REPORTS[step] / "report.json"
+    if not path.exists():
+        return None
+    summary = json.loads(path.read_text())["summary"]
+    if step == "reorder":
+        return {"scan_wire": summary["scan_wire_um"]}
+    return {"added": summary["cells_added"], "added_area": summary["area_added_um2"],
+            "failing": summary["paths_failing"]}
+
+
 def cell(value, digits=1):
     if value is None:
         return ""
@@ -119,13 +137,13 @@ def main():
 
     def marks(variant):
         stamps = arguments.work / "stamps" / variant
-        return {stage: stamps / f"{stage}.done" for stage in STAGES}
+        return {stage: stamps / f"{MARK.get(stage, stage)}.done" for stage in STAGES}
 
     def upstream(variant):
         if variant == "place":
             return []
         if variant.startswith("base-seed"):
-            return ["place", "base"]
+            return ["place", f"place-seed{variant[len('base-seed'):]}"]
         return ["place"]
 
     rows = []
@@ -135,7 +153,8 @@ def main():
         carried = any(earlier in stale_variants for earlier in upstream(variant))
         for earlier in upstream(variant):
             for stage, mark in marks(earlier).items():
-                if mark.exists() and not (earlier == "base" and STAGES.index(stage) > STAGES.index("grt")):
+                if mark.exists() and not (earlier == "place" and variant.startswith("base-seed")
+                                          and stage == "place"):
                     newest = max(newest, mark.stat().st_mtime)
         logs = arguments.work / "logs" / "asap7" / design / variant
         reports = arguments.work / "reports" / "asap7" / design / variant
@@ -163,6 +182,10 @@ def main():
                 figures = stitch_figures(reports, arguments.work / "results" / "asap7" / design / variant)
             elif stage == "route":
                 figures = route_figures(logs)
+            elif stage in TOOL_REPORTS:
+                figures = tool_figures(arguments.work / "results" / "asap7" / design / variant, stage)
+            elif stage == "func_paths":
+                figures = {}
             else:
                 figures = orfs_figures(logs, stage)
             figures = figures or {}
@@ -180,6 +203,11 @@ def main():
         other = []
         if stage == "stitch" and figures:
             other.append(f"{figures['chains']} chains, {figures['flops']} flops, longest {figures['longest']}")
+        if stage == "reorder" and figures:
+            other.append(f"scan wire estimate {figures['scan_wire']:.0f} um")
+        if stage in ("fixhold", "eco") and figures:
+            other.append(f"{figures['added']} delay cells, {figures['added_area']:.2f} um2, "
+                         f"{figures['failing']} shift paths failing")
         if stage == "route" and figures:
             other.append(f"{figures['drc']} DRC, {figures['wire']} um wire")
         if stage == "final":

@@ -96,3 +96,58 @@ structure, crossings, DRC, LVS), and the clock-tree pass of the tool, which the 
 ![placement of the reduced core, tool branch](cpu-reduced-ndft-placement.png)
 
 Macros are dark grey, sequential cells blue, other cells light grey, and the lockup latch red.
+
+## Tool branch with the clock-tree pass (commit 39fd0a7)
+
+`make cpu-reduced-ndft-run FLOW_CORES=3` from the same placed database, with the flow, RTL and tool of commit
+39fd0a7 and the ndft branch's functional-mode constraints carrying the false paths that `ndft func-paths` proved
+(1,516 of 1,516 scan inputs, 1 of 1 lockup-latch input). The flow's CTS repair therefore fixed functional hold
+alone, and shift hold was left to `ndft fix-hold` after CTS and `ndft fix-hold --eco` after routing. The run
+shared the machine with two full-size flows, so its wall times are long.
+
+From `flow/scripts/stage_report.py build/cpu/reduced place ndft`:
+
+| stage | wall (min) | peak (GB) | cells | std-cell area (um2) | notes |
+|---|---:|---:|---:|---:|---|
+| stitch | 0.3 | 0.52 | | | 16 chains, 1,516 flops, longest 95 |
+| func-paths | 0.0 | 0.10 | | | 1,517 pins proved |
+| cts | 1.3 | 0.96 | 14,052 | 1,710.7 | |
+| reorder | 0.8 | 1.06 | | | 759 scan inputs reconnected; estimated hops short of the margin 103 to 35 |
+| fix-hold | 1.1 | 1.07 | | | 38 delay cells, 2.77 um2 |
+| grt | 3.2 | 1.16 | 14,099 | 1,714.3 | |
+| route | 27.7 | 4.67 | | | 0 violations |
+| fix-hold --eco | 18.1 | 4.66 | | | 25 delay cells, 1.82 um2, in 2 rounds |
+| final | 1.9 | 1.17 | 14,124 | 1,716.1 | |
+
+After routing, extraction found no shift hold violation, but 25 scan inputs between 5.4 and 10 ps of hold slack
+at the fast corner, under the 10 ps margin. The ECO's first round added a BUFx2 in SLVT before each of them and
+spent 971 s of its 1,024 s in detailed routing. Its second round found none.
+
+    before  fast    1517   worst hold 5.4 ps   25 below margin   0 failing
+    after   fast    1517   worst hold 10.0 ps   0 below margin   0 failing
+
+A larger margin before routing, meant to leave the ECO nothing to do, was tried on the same reordered database:
+fix-hold with a 20 ps margin added 1,134 delay cells (82.7 um2, 4.8% of the block's cell area) against 38 at
+10 ps, since most scan hops lie between 10 and 20 ps at the fast corner. The flow keeps one margin of 10 ps.
+
+`signoff run signoff/cpu.toml -D config=reduced -D variant=ndft --only timing,layout,logic` (folder
+`reduced-ndft-ct`) passed 18 checks and failed only size (the known cell count). Electrical now passes: the
+scan-in ports have their buffers. Equivalence with test_mode and scan_en held at 0 passed. From
+`flow/scripts/bars.py`, in ps:
+
+| figure | base | first ndft branch | ndft with clock-tree pass |
+|---|---:|---:|---:|
+| std-cell area (um2) | 1,739.5 | 1,729.9 | 1,697.9 (-2.4%) |
+| func setup SS (latch borrow left out) | 19.6 | 11.3 | 6.6 |
+| func hold SS / FF | 35.9 / 8.8 | 34.2 / 10.1 | 26.2 / 10.0 |
+| shift setup SS | 183.7 | 186.0 | 187.5 |
+| shift hold SS / FF | 35.9 / 8.8 | 34.2 / 10.1 | 26.2 / 10.0 |
+| router violations | 0 | 0 | 0 |
+
+No endpoint has negative slack in any mode or corner. The worst functional setup path goes from
+`w_valid_q_reg` into the instruction cache's address pins in this run, and from `w_rd_q_reg` into the same
+macros in the baseline; neither touches the chains. The reduced core's rerun noise is not measured.
+
+`make cpu-reduced-ndft-checks` passed all 12 checks: the trace of the reordered chains, the false-path proof on
+the routed netlist, the shift simulation, and a replay of each of the four passes (stitch, reorder, fix-hold,
+fix-hold --eco), each equal to the run's database.
