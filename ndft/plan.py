@@ -8,9 +8,10 @@ NEIGHBOURS = 8
 
 
 class Segment:
-    def __init__(self, group, flops):
+    def __init__(self, group, flops, ordered=None):
         self.group = group
         self.flops = flops
+        self.ordered = ordered or []
 
 
 class Chain:

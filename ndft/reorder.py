@@ -575,7 +575,9 @@ def assemble(view, library, flops, chains):
     latch_pins = {}
     for chain_index in sorted(chains):
         entry = chains[chain_index]
-        segments = [plan_module.Segment(segment.group, segment.order) for segment in entry["segments"]]
+        segments = [plan_module.Segment(segment.group, segment.order,
+                                        [[plain(element.name) for element in run] for run in segment.record.ordered])
+                    for segment in entry["segments"]]
         chain = plan_module.Chain(segments)
         chain.index = chain_index
         chain.scan_in = entry["scan_in"]

@@ -164,12 +164,7 @@ def test_short_hop_avoided_for_an_equal_length_order(outcome):
     assert new_length <= shortest + 1e-6, f"{new} is {new_length:.2f} um long, {shortest:.2f} um would do"
 
 
-# known miss: reorder writes ORDERED runs back as FLOATING; strict, so that a fix shows
-ORDERED_MISS = pytest.mark.xfail(strict=True, reason="reorder writes ORDERED runs back as FLOATING lists")
-
-
-@pytest.mark.parametrize("name", [pytest.param(name, marks=ORDERED_MISS) if name == "segments" else name
-                                  for name in CASES])
+@pytest.mark.parametrize("name", list(CASES))
 def test_scandef_describes_the_same_segments_in_the_new_order(outcome, name):
     result = outcome(name)
     result.succeeded()
