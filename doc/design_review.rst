@@ -60,7 +60,7 @@ second. A high finding always has a test or run that can fail.
      - medium
      - Batched ECO rounds with cells locked and per-corner parasitics in separate sessions (see 13 for the round
        count).
-     - not built yet: full-size tool flow with each ECO round timed
+     - ECO rounds of 1,196 s, 570 s and 96 s in the full-size run record (Tool branch with the clock-tree pass)
    * - 7
      - A CI configuration with one-way caches keeps about 40,000 cells and takes close to an hour to route.
      - high
@@ -108,4 +108,5 @@ second. A high finding always has a test or run that can fail.
      - high
      - Hold read at both corners in every pass; post-route rounds repeat until none remain or each is shown
        unfixable, with a budget of three.
-     - not built yet: full-size tool flow with the rounds recorded
+     - three ECO rounds (91 cells, 1 cell, none left) in the full-size run record; the fast-only and
+       slow-only shortfall tests of fix-hold

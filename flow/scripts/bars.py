@@ -5,6 +5,7 @@ A lockup latch that borrows time gets a setup slack of exactly 0 from OpenSTA, s
 on a line of their own and enter the worst setup slack only when negative.
 """
 import argparse
+import fnmatch
 import json
 import math
 import sys
@@ -13,7 +14,7 @@ from pathlib import Path
 CHECKS = {"setup": ("max", {"setup", "recovery", "output setup"}), "hold": ("min", {"hold", "removal", "output hold"})}
 
 
-def timing(folder, mode, corner):
+def timing(folder, mode, corner, leave_out=()):
     path = folder / "timing" / mode / corner / "sta.tsv"
     if not path.is_file():
         raise SystemExit(f"bars: no timing report {path}")
@@ -33,6 +34,8 @@ def timing(folder, mode, corner):
             raise SystemExit(f"bars: slack is not a number in {path}: {line}")
         lines += 1
         kind, check = fields[1], fields[2]
+        if any(fnmatch.fnmatchcase(fields[5], pattern) for pattern in leave_out):
+            continue
         if check == "latch setup":
             figures["latch_setup"] += 1
             if slack >= 0:
@@ -52,7 +55,7 @@ def timing(folder, mode, corner):
     return figures
 
 
-def run_figures(folder, corners):
+def run_figures(folder, corners, leave_out=()):
     report = folder / "report.json"
     if not report.is_file():
         raise SystemExit(f"bars: no {report}")
@@ -63,7 +66,7 @@ def run_figures(folder, corners):
     result = {"area": figures["cell_area_um2"], "router": figures["router_violations"]}
     for mode in ("func", "shift"):
         for corner in corners:
-            for name, value in timing(folder, mode, corner).items():
+            for name, value in timing(folder, mode, corner, leave_out).items():
                 result[f"{mode} {corner} {name}"] = value
     return result
 
@@ -77,6 +80,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER of a signoff run (--out of signoff run)")
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--noise", nargs="*", default=[], help="names of the runs whose spread is the rerun noise")
+    parser.add_argument("--leave-out", nargs="*", default=[],
+                        help="endpoint patterns left out of the timing figures, such as */SI")
     arguments = parser.parse_args()
 
     corners = arguments.corners.split(",")
@@ -86,7 +91,7 @@ def main():
         if not folder:
             raise SystemExit(f"bars: give NAME=FOLDER, not {entry}")
         names.append(name)
-        table[name] = run_figures(Path(folder), corners)
+        table[name] = run_figures(Path(folder), corners, arguments.leave_out)
 
     unknown = [name for name in arguments.noise if name not in table]
     if unknown:

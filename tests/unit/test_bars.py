@@ -240,3 +240,15 @@ def test_report_without_slack_lines(tmp_path):
 def test_run_argument_without_name(tmp_path):
     run = make_run(tmp_path, "a")
     expect_failure(bars(str(run)))
+
+
+def test_left_out_endpoints_do_not_count(tmp_path):
+    lines = numbered("max", "setup", [0.1]) + numbered("min", "hold", [0.02]) \
+        + [slack_line("min", "hold", 0.004, "r9/SI"), slack_line("max", "setup", -0.05, "r9/SI")]
+    run = make_run(tmp_path, "a", timing={("func", "FF"): lines})
+    every = table_of(bars(f"a={run}"))
+    assert every.value(figure("func", "FF", "hold"), "a") == pytest.approx(4.0, abs=PS)
+    assert every.value(figure("func", "FF", "setup"), "a") == pytest.approx(-50.0, abs=PS)
+    functional = table_of(bars(f"a={run}", "--leave-out", "*/SI"))
+    assert functional.value(figure("func", "FF", "hold"), "a") == pytest.approx(20.0, abs=PS)
+    assert functional.value(figure("func", "FF", "setup"), "a") == pytest.approx(100.0, abs=PS)

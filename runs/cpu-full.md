@@ -64,7 +64,7 @@ The pins are inputs of gates that the flow's timing repair cloned, on nets it le
 stock flow's result and stands in the known issues. Not run on the baseline: signoff's function, logic and decks
 groups, and the two further seeds (stopped, see below).
 
-## The tool branch
+## First tool branch, without the clock-tree pass (commit e83828a)
 
 `make cpu-ndft` with the stitch arguments of `flow/checks.mk`; its detailed routing was run again after the
 memory kill described under Seeds, from the same global route. The branch does not call the tool's clock-tree
@@ -114,13 +114,175 @@ has not been run on this branch.
 
 The lockup latch is the red mark on the right, beside its launch flop of the bus interface.
 
-## Seeds
+## First attempt at the seeds
 
-The two further seeds (`make cpu-base-seeds`, detailed routing with OR_SEED 2 and 3 from the committed seed's
-global route) were started beside the two branches. With four detailed routes running, the kernel killed the
-tool branch's route for lack of memory (13.0 GB at the time, 43.9 minutes in), so the seeds were stopped and the
-tool branch's route was run again alone with the baseline's. Rerun noise is therefore not measured yet.
+The two further seeds were first run as detailed routing alone (OR_SEED 2 and 3 from the committed seed's global
+route), beside the two branches. With four detailed routes running, the kernel killed the tool branch's route for
+lack of memory (13.0 GB at the time, 43.9 minutes in), so the seeds were stopped and the tool branch's route was
+run again alone with the baseline's. Those seeds did not vary placement, and were replaced by the placement seeds
+below.
 
 ![placement of the full-size core, baseline](cpu-full-base-placement.png)
 
 Macros are dark grey, sequential cells blue, other cells light grey.
+
+## Baseline: logic and decks groups
+
+`signoff run signoff/cpu.toml -D config=full -D variant=base --only logic` and `--only decks`, on the committed
+seed's final database (folders `full-base-logic`, `full-base-decks`):
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 36 of the die's 126 windows; --seed draws others
+          note: 11387 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Equivalence holds with scan_en and test_mode at 0. The DRC deck ran on signoff's sample of 36 windows; its
+unjudged markers are compared per rule under the tool branch below.
+
+## Placement seeds (commit 39fd0a7)
+
+`make cpu-base-seed2` and `make cpu-base-seed3`: the baseline from placements of their own. The flow's initial
+placement is made, every movable cell is moved by up to 10 um at random (Tcl's generator seeded with the seed),
+and global placement starts from there (`flow/scripts/place_seed.tcl`). A first version of the hook left seeds 2
+and 3 identical (same database hash), because the flow asks for `-force_center_initial_place`, which puts every
+cell back at the centre even when the initial placement is skipped; the hook now takes that flag out of the flow's
+call, and the two seeds differ (reduced core: HPWL 39.47 and 39.43 m against 39.32 m for the committed seed).
+Synthesis and floorplan are the committed seed's. The seeds ran two at a time beside the tool branch.
+
+| stage | seed 2 wall (min) | seed 2 peak (GB) | seed 3 wall (min) | seed 3 peak (GB) |
+|---|---:|---:|---:|---:|
+| place | 6.4 | 1.44 | 7.2 | 1.44 |
+| stitch (stock) | 0.8 | 1.07 | 0.7 | 1.07 |
+| cts | 11.1 | 2.22 | 24.8 | 2.12 |
+| grt | 32.1 | 2.62 | 23.2 | 2.67 |
+| route | 29.5 | 12.37 | 29.4 | 12.45 |
+| final | 4.2 | 2.99 | 3.4 | 3.02 |
+
+Both seeds stitched the same 3,782 flops into chains of 186 to 244 flops (max_length 244) and left off the same
+48. Router violations are 0 in all three. `signoff run ... -D variant=base-seedN --only timing,layout`, tabulated
+by `flow/scripts/bars.py base=... seed2=... seed3=... --noise base seed2 seed3` (ps, um2):
+
+| figure | seed 1 (committed) | seed 2 | seed 3 | rerun noise |
+|---|---:|---:|---:|---:|
+| std-cell area | 5,261.9 | 5,290.6 | 5,279.1 | 28.7 |
+| func setup SS, worst / total | 0.5 / 0 | -17.2 / -56.4 | -0.03 / -0.03 | 17.7 / 56.4 |
+| func hold SS / FF | 36.8 / 7.4 | 31.8 / 9.0 | 35.5 / 7.4 | 5.1 / 1.6 |
+| shift setup SS | 188.2 | 201.8 | 183.8 | 18.0 |
+| shift hold SS / FF | 36.8 / 7.4 | 31.8 / 9.0 | 35.5 / 7.4 | 5.1 / 1.6 |
+
+Seed 2 misses functional setup at SS on 13 endpoints (multiplier product registers) and seed 3 on one, by
+0.03 ps; both fail signoff's slack check, and seed 3 fails electrical on 7 slew pins. The baseline's own functional
+setup thus swings by 17.7 ps from the placement alone.
+
+Decks on the seeds (`--only decks`): both pass, with the per-rule counts of unjudged markers in the table under
+the tool branch below.
+
+## Tool branch with the clock-tree pass (commit 39fd0a7)
+
+`make cpu-ndft-run` from the committed seed's placed database. The branch's flow repairs functional paths only
+(its SDC adds the false paths that `ndft func-paths` proved: 3,782 of 3,782 scan inputs and the one latch input),
+and shift hold is left to the tool: `ndft reorder` and `ndft fix-hold` after CTS, `ndft fix-hold --eco` after
+routing. The flow's CTS repair inserted 95 hold buffers for 76 functional endpoints, against the baseline's 1,367
+for 1,297, most of which were scan inputs.
+
+From `flow/scripts/stage_report.py build/cpu/full place ndft`:
+
+| stage | wall (min) | peak (GB) | cells | std-cell area (um2) | notes |
+|---|---:|---:|---:|---:|---|
+| stitch | 0.5 | 0.84 | | | 16 chains, 3,782 flops, longest 237, one DLLx1 |
+| func-paths | 0.1 | 0.27 | | | 3,783 pins proved |
+| cts | 7.1 | 1.59 | 43,419 | 5,180.1 | |
+| reorder | 2.3 | 1.87 | | | 2,027 scan inputs reconnected; estimated short hops 509 to 155 |
+| fix-hold | 3.4 | 1.98 | | | 173 delay cells, 12.66 um2, in 3 passes |
+| grt | 27.3 | 2.08 | 43,791 | 5,216.9 | |
+| route | 35.7 | 12.43 | | | 0 violations |
+| fix-hold --eco | 31.2 | 12.90 | | | 92 delay cells, 6.71 um2, 3 rounds |
+| final | 3.0 | 2.40 | 43,883 | 5,223.6 | |
+
+Shift hold before and after the tool's passes, from their reports (ps, worst over the 3,783 chained inputs):
+
+| point | slow | fast | fast inputs under 10 ps / failing |
+|---|---:|---:|---:|
+| after CTS and reorder | -0.8 | -18.1 | 172 / 41 |
+| after fix-hold | 22.9 | 10.0 | 0 / 0 |
+| after routing, extracted | 21.3 | 2.1 | 91 / 0 |
+| after fix-hold --eco | 24.0 | 10.0 | 0 / 0 |
+
+Routing left no shift hold violation, only 91 inputs under the margin. The ECO's first round added 91 cells
+(1,095 s of detailed routing), its second one more (480 s), and its third found none.
+
+`make cpu-ndft-checks` passed all 12 checks: trace (16 chains, 3,782 flops, 1 latch, 0 mismatches), the
+false-path proof on the routed netlist, the shift simulation (16 chains loaded and unloaded in 237 cycles), and
+the replay of stitch, reorder, fix-hold and fix-hold --eco, each equal to the run's database.
+
+`signoff run signoff/cpu.toml -D config=full -D variant=ndft` with `--only timing,layout` (folder `full-ndft-ct`),
+`--only logic` and `--only decks`. The timing figures leave out the lockup latch's borrowing endpoint. The second
+column set leaves out the scan inputs and the latch input (`--leave-out '*/SI' 'ndft_lockup_*/D'`), whose checks
+signoff's functional mode still times although `ndft func-paths` proved them false there; on the baseline these
+are the inputs that the flow padded.
+
+| figure (ps, um2) | baseline seed 1 | ndft | noise | functional endpoints: baseline | ndft | noise | bar |
+|---|---:|---:|---:|---:|---:|---:|---|
+| longest chain (L = 237) | 244 | 237 | | | | | 1: met |
+| shift hold SS / FF | 36.8 / 7.4 | 24.0 / 2.8 | | | | | 2: met, no violation |
+| shift setup SS | 188.2 | 187.2 | | | | | 2: met |
+| func setup SS worst | 0.5 | -16.3 | 17.7 | 0.5 | -16.3 | 17.7 | 3: within noise |
+| func setup SS total | 0 | -178.3 | 56.4 | 0 | -178.3 | 56.4 | 3: missed by 121.9 |
+| func hold SS worst | 36.8 | 24.0 | 5.1 | 39.8 | 40.0 | 2.7 | 3: met on functional endpoints |
+| func hold FF worst | 7.4 | 2.8 | 1.6 | 7.8 | 2.8 | 1.6 | 3: missed by 3.4 |
+| func setup FF, hold totals | met | met | | | | | 3: met |
+| std-cell area | 5,261.9 | 5,173.1 | 28.7 | | | | 3: met (-1.7%) |
+| router violations | 0 | 0 | | | | | 3: met |
+| equivalence, scan off | pass | pass | | | | | 4: met |
+
+signoff failed slack (functional setup at SS, 26 endpoints) and electrical (36 slew pins at SS, worst 0.356 ns at
+`place11908/A`, a buffer of the flow's repair) on the tool branch; clocks, the check that failed the first tool
+branch, passed. logic passed (size, structure, equiv, crossings, rtl) and so did decks (drc, lvs).
+
+The worst functional hold at FF (2.8 ps) is an instruction-cache tag SRAM's write-data pin, repaired by the flow,
+not a scan path. The functional setup misses are multiplier paths. To find which step lost them, the branch's
+databases were timed before and after each of the tool's passes with the same SDC (`build/diag`, OpenROAD's STA
+at the slow corner):
+
+| database | parasitics | worst setup | total negative |
+|---|---|---:|---:|
+| flow's CTS (4_cts_flow.odb) | placement estimate | +0.39 | 0 |
+| after reorder and fix-hold (4_cts.odb) | placement estimate | -4.53 | -26.2 |
+| flow's route (5_route_flow.odb) | extracted | -16.11 | -174.1 |
+| after fix-hold --eco (5_route.odb) | extracted | -16.34 | -178.3 |
+
+The ECO cost 0.2 ps. The clock-tree pass after CTS cost 4.9 ps: the reorder lengthened scan hops out of flops that
+start critical functional paths, for example `m_result_q_reg[5]/QN`, whose load rose from 2.47 to 3.01 fF and whose
+clock-to-output from 77.2 to 80.9 ps. The rest came with global routing, its repair and detailed routing, whose
+worst setup after repair spread from -5.4 to -34.1 ps over the baseline's three seeds. A reorder that does not
+lengthen the hops of critical launch flops is the fix under way; this run predates it.
+
+Unjudged DRC markers per rule in signoff's 36 sampled windows (the same windows on every run, since the die is
+the same):
+
+| rule | seed 1 | seed 2 | seed 3 | ndft | seeds' spread |
+|---|---:|---:|---:|---:|---:|
+| GATE.S.1 | 22 | 0 | 0 | 0 | 22 |
+| LIG.LISD.S.7 | 12 | 0 | 0 | 12 | 12 |
+| LIG.S.4-5 | 1,482 | 1,473 | 1,586 | 1,537 | 113 |
+| LIG.SDT.S.8 | 3 | 0 | 0 | 3 | 3 |
+| M1.S.2 | 1,666 | 1,672 | 1,782 | 1,757 | 116 |
+| M1.S.6 | 357 | 423 | 381 | 360 | 66 |
+| M4.S.3 | 16 | 9 | 20 | 12 | 11 |
+| M4.S.4 | 4 | 5 | 8 | 4 | 4 |
+| M4.S.5 | 592 | 591 | 570 | 625 | 22 |
+| M5.S.5 | 20 | 14 | 6 | 16 | 14 |
+| V0.S.1 | 10 | 4 | 2 | 10 | 8 |
+| V1.S.4 | 346 | 354 | 346 | 370 | 8 |
+| V2.M3.AUX.2 | 1,981 | 2,017 | 1,981 | 2,003 | 36 |
+| V4.M5.AUX.2 | 4,108 | 4,096 | 4,108 | 4,068 | 12 |
+| V5.M6.AUX.2 | 768 | 728 | 773 | 733 | 45 |
+
+signoff judges none of these rules, which stock blocks break too, and passes drc on every run. By the letter of
+bar 3 (no rule with more markers than the baseline) the tool branch misses in six rules, two of them (M4.S.5 by
+33 and V1.S.4 by 24) beyond the spread of the baseline's seeds.
