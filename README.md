@@ -130,8 +130,9 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
 4. Electrical: every full-size run fails signoff's slew limit on some pins left by the flow's repair: the baseline
    on 219 pins (seed 1), 0 (seed 2) and 7 (seed 3), the tool branch on 36 (worst 0.356 ns at a buffer of the flow's
    repair). Seed 2 and seed 3 of the baseline also miss functional setup (-17.2 and -0.03 ps).
-5. CI takes longer than its twenty-minute aim (`runs/ci.md`). The reduced core's detailed routing and the ECO's
-   detailed routing are most of it; each ECO round reroutes the whole block's pin access. A larger hold margin
+5. CI takes longer than its twenty-minute aim: the last rehearsal of `.ci/run` in a fresh clone passed in 23.5
+   minutes (`runs/ci.md`). The reduced core's detailed routing and the ECO's detailed routing are half of it; each
+   ECO round repeats the whole block's pin access. A larger hold margin
    before routing, to leave the ECO nothing to do, cost 1,134 delay cells on the reduced core and was dropped.
 6. The CPU core is smaller than its estimates: 34,627 cells after synthesis at full size against about 45,000,
    and 13,413 in the reduced configuration against about 5,000. The designs were neither padded nor cut. The

@@ -21,3 +21,32 @@ passed. It started at 18:11 and ended at 18:43 (32 minutes), against an aim of t
 
 The reduced core's detailed routing is the largest step. Planted faults (`make faults`) are not part of this
 run yet.
+
+## Rehearsal at commit cca49a6
+
+`bash .ci/run` in a fresh clone of commit cca49a6 (`/tmp/ci-rehearsal`), with `env -i`, an empty HOME and
+`CI=true`. `make ci` now runs the unit tests, the bench and the reduced flow side by side (`make -j3`), the flow
+with every core (15), and the flow includes the tool's func-paths proof, clock-tree pass and post-route ECO. The
+machine also ran a reorder of the full-size core and two signoff deck runs. It passed in 23 minutes 31 seconds,
+against the aim of twenty.
+
+| step | time |
+|---|---:|
+| unit tests: 1,032 passed (beside the flow) | 3.9 min |
+| CPU testbench, 7 runs on each configuration, all pass (beside the flow) | about 3 min |
+| reduced core: synth | 0.8 min |
+| floorplan | 1.4 min |
+| place | 2.5 min |
+| ndft stitch and func-paths | 0.2 min |
+| cts | 0.8 min |
+| ndft reorder | 0.6 min |
+| ndft fix-hold (38 delay cells) | 0.9 min |
+| grt | 1.4 min |
+| route | 6.0 min |
+| ndft fix-hold --eco (25 delay cells, 2 rounds) | 5.6 min |
+| final | 1.0 min |
+| checks: netlist, trace, false-path proof, shift simulation, four replays and their comparisons (12 passed) | about 1 min |
+
+The flow is the critical path, and two detailed routes (the flow's and the ECO's first round) take half of it.
+The reduced core gave the same figures as the development run of the same commit's flow (38 and 25 delay cells,
+final setup 6.6 ps at the slow corner).
