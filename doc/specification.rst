@@ -483,6 +483,17 @@ are removed with that hop. A hop short of the margin costs 5 um of wire plus 1 u
 hold of a new hop is estimated from the launch time, the capture clock's late arrival and the clock pessimism
 removed at the last shared clock pin.
 
+A scan hop's wire is a load on the functional output net of its launch element, so the reorder also guards
+functional setup. Before it reorders, it times functional mode at the slow corner with the scan-enable loads held
+at 0, the test-mode loads at the inverse of the test value and the test clock asynchronous to the other clocks.
+The worst setup slack at each chained element's scan output goes into the timing file as
+``functional_setup_slack`` (ns, or null where no constrained path starts there). A hop out of an element may be
+longer than that element's hop before the reorder by 1 um for each ps of slack above 50 ps, taking about 1 ps
+per um of estimated wire behind an x1 scan flop. Where the old hop went through buffers, it counts as 0 um,
+because its wire loaded the buffer and not the element. Every um beyond that costs 20 um of wire, and an
+unchanged hop costs nothing extra. An element without the figure is not guarded. The reorder section of the report counts the hops held back by this rule, which are
+those that an order found without it makes longer than allowed and the chosen order does not.
+
 ``ndft_hold_<n>`` numbering starts at 0 in a database that holds none. After the cells are added (late delay,
 5% derate), setup slack at the shift period must stay at or above the hold margin at both corners. A path that
 still fails is listed once for each corner in ``shift_paths``, with its hold slack, setup slack and reason.

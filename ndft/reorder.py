@@ -21,6 +21,12 @@ from ndft.scandef_reader import ScanDef
 # a hop whose capture clock leaves the hold margin short costs this much wire, plus so much per ps
 PENALTY_UM = 5.0
 PENALTY_UM_PER_PS = 1.0
+# a scan hop's wire loads its launch flop's functional output, so the hop may grow by 1 um for every
+# SETUP_PS_PER_UM of functional setup slack above SETUP_CRITICAL_NS, and each um beyond that costs
+# SETUP_PENALTY_UM_PER_UM; a um of estimated wire adds about 1 ps behind an x1 scan flop
+SETUP_CRITICAL_NS = 0.05
+SETUP_PS_PER_UM = 1.0
+SETUP_PENALTY_UM_PER_UM = 20.0
 NEIGHBOURS = 8
 ROUNDS = 50
 
@@ -64,6 +70,13 @@ class HopModel:
         record = self.records.get(flop.name)
         hold = record["hold"].get(scene) if record else None
         return hold["slack"] if hold else None
+
+    def setup_allowance(self, element):
+        """How far a hop out of the element may grow, in um, or None where its slack is unknown."""
+        slack = self.records.get(element.name, {}).get("functional_setup_slack") if element else None
+        if slack is None:
+            return None
+        return max(0.0, slack - SETUP_CRITICAL_NS) * 1000.0 / SETUP_PS_PER_UM
 
     def removed(self, launcher, flop, scene):
         """Clock pessimism removed between two elements' clock paths, in ns."""
@@ -170,9 +183,9 @@ class Segment:
 
 class Tour:
     """Orders one segment as a path from its fixed start to its fixed end, with a cost of wire
-    length plus the hold penalty of each hop, by 2-opt and block moves from the current order."""
+    length plus the hold and setup penalties of each hop, by 2-opt and block moves from the current order."""
 
-    def __init__(self, segment, floor, model, dbu, keep_last):
+    def __init__(self, segment, floor, model, dbu, keep_last, guard_setup=True):
         self.segment = segment
         self.floor = floor
         self.model = model
@@ -188,6 +201,18 @@ class Tour:
         self.cache = {}
         self.tour = [self.start] + list(range(count)) + [self.end]
         self.current = {(self.start if node == 0 else node - 1, node) for node in range(count)}
+        # the longest hop that each launch node may take without a setup penalty; an old hop behind
+        # buffers put none of its wire on the launch net, and any new hop goes there directly
+        self.allowed = {}
+        if guard_setup:
+            following = dict(zip(self.tour, self.tour[1:]))
+            for node, element in list(enumerate(flops)) + [(self.start, segment.start_element)]:
+                allowance = model.setup_allowance(element)
+                if allowance is None:
+                    continue
+                after = following[node]
+                buffered = after < count and segment.buffers.get(flops[after].name)
+                self.allowed[node] = (0.0 if buffered else self.distance(node, after)) + allowance * dbu
         # the movable stretch of the tour, between fixed nodes
         self.last = count - (1 if keep_last else 0)
 
@@ -206,11 +231,16 @@ class Tour:
             return 0.0
         return (PENALTY_UM + PENALTY_UM_PER_PS * short * 1000.0) * self.dbu
 
+    def setup_penalty(self, a, b):
+        if a not in self.allowed or (a, b) in self.current:
+            return 0.0
+        return SETUP_PENALTY_UM_PER_UM * max(0.0, self.distance(a, b) - self.allowed[a])
+
     def cost(self, a, b):
         key = (a, b)
         value = self.cache.get(key)
         if value is None:
-            value = self.distance(a, b) + self.penalty(a, b)
+            value = self.distance(a, b) + self.penalty(a, b) + self.setup_penalty(a, b)
             self.cache[key] = value
         return value
 
@@ -310,6 +340,11 @@ class Tour:
 
     def order(self):
         return [self.flops[node] for node in self.tour[1:-1]]
+
+    def overlong(self, allowed):
+        """The launch nodes whose new hop came out longer than the setup rule allows."""
+        return {a for a, b in zip(self.tour, self.tour[1:])
+                if a in allowed and (a, b) not in self.current and self.distance(a, b) > allowed[a] + 1e-6}
 
 
 def _load_json(path, what):
@@ -508,10 +543,19 @@ def reorder_segments(work, chains, margin):
         tour = Tour(segment, work.floor, model, view.dbu, keep_last=bool(segment.fixed))
         wire_before, risky_before = tour.figures()
         note = ""
+        held = 0
         if segment.record.ordered:
             note = "kept whole: it holds ORDERED runs"
         else:
-            tour.improve()
+            # a hop is held back when an order found without the setup rule makes it overlong and this one does not
+            if tour.allowed:
+                unguarded = Tour(segment, work.floor, model, view.dbu, keep_last=bool(segment.fixed),
+                                 guard_setup=False)
+                unguarded.improve()
+                tour.improve()
+                held = len(unguarded.overlong(tour.allowed) - tour.overlong(tour.allowed))
+            else:
+                tour.improve()
             segment.order = tour.order()
             if segment.fixed:
                 note = f"last flop kept: {segment.fixed}"
@@ -525,6 +569,7 @@ def reorder_segments(work, chains, margin):
             "wire_after_um": round(wire_after, 1),
             "short_hops_before": risky_before,
             "short_hops_after": risky_after,
+            "setup_held": held,
         }
     return [segment.row for segment in segments]
 
@@ -664,7 +709,9 @@ def run_plan(args):
     seconds = time.perf_counter() - started
     report = report_module.build(plan, exclusions, change_list, view, library, "reorder", {"plan": seconds})
     report["reorder"] = {"margin_ns": margin, "segments": rows, "edits": len(edits),
-                         "reconnected": sum(row["reconnected"] for row in rows)}
+                         "reconnected": sum(row["reconnected"] for row in rows),
+                         "setup_critical_ns": SETUP_CRITICAL_NS, "setup_ps_per_um": SETUP_PS_PER_UM,
+                         "setup_held": sum(row["setup_held"] for row in rows)}
 
     os.makedirs(args.out_dir, exist_ok=True)
     staging = tempfile.mkdtemp(prefix=".ndft-reorder-", dir=args.out_dir)
@@ -683,7 +730,8 @@ def run_plan(args):
     before = sum(row["short_hops_before"] for row in rows)
     after = sum(row["short_hops_after"] for row in rows)
     print(f"ndft: reorder: {report['reorder']['reconnected']} scan inputs reconnected in {len(rows)} segments, "
-          f"hops short of the hold margin {before} -> {after} (estimated)")
+          f"hops short of the hold margin {before} -> {after} (estimated), "
+          f"{report['reorder']['setup_held']} hops held back for functional setup")
     return 0
 
 
@@ -734,12 +782,15 @@ def _ps(value):
 
 def reorder_text(section):
     lines = ["Reorder", f"  hold margin {section['margin_ns'] * 1000:.1f} ps, "
-                        f"{section['reconnected']} scan inputs reconnected"]
+                        f"{section['reconnected']} scan inputs reconnected",
+             f"  {section['setup_held']} hops held back for functional setup ("
+             f"{section['setup_critical_ns'] * 1000:.1f} ps of slack kept, {section['setup_ps_per_um']:.1f} ps per um)"]
     rows = [(row["segment"], row["flops"], f"{row['wire_before_um']:.1f}", f"{row['wire_after_um']:.1f}",
-             row["short_hops_before"], row["short_hops_after"], row["reconnected"], row["note"])
+             row["short_hops_before"], row["short_hops_after"], row["setup_held"], row["reconnected"], row["note"])
             for row in section["segments"]]
     lines += ["  " + line for line in _table(["segment", "flops", "wire before (um)", "wire after (um)",
-                                              "short hops before", "short hops after", "reconnected", "note"], rows)]
+                                              "short hops before", "short hops after", "setup held",
+                                              "reconnected", "note"], rows)]
     if "measured" in section:
         lines += ["", "Shift hold at the scan inputs"]
         rows = []

@@ -243,6 +243,49 @@ proc ndft::path_ends_by_pin {pins side} {
   return $found
 }
 
+# worst functional setup slack at the slow scene of the declared output of every scan flop and
+# latch, in ns by instance name, with an empty value where no constrained path starts
+proc ndft::functional_setup_slacks {} {
+  set scene [expr {"slow" in [sta::scenes] ? "slow" : [lindex [sta::scenes] 0]}]
+  set slacks [dict create]
+  with_functional_session {
+    sta::find_requireds
+    foreach inst [by_name [[block] getInsts]] {
+      set master [$inst getMaster]
+      set kind [dict get [master_info $master] kind]
+      set pins [scan_pins_of [$master getName]]
+      if {$kind eq "ff" && [dict size $pins] > 0} {
+        set output [$inst findITerm [dict get $pins output]]
+      } elseif {$kind eq "latch" && [dict exists [latch_pins $master] output]} {
+        set output [$inst findITerm [dict get [latch_pins $master] output]]
+      } else {
+        continue
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set worst ""
+      set vertex [lindex [sta::Pin_vertices [sta_pin $output]] 0]
+      foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ (\S+) } [$path tag] -> path_scene] || $path_scene ne $scene} {
+            continue
+          }
+          set slack [$path slack]
+          if {abs($slack) < 1e10 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+        $paths finish
+      }
+      dict set slacks [$inst getName] [expr {$worst eq "" ? "" : $worst * 1e9}]
+    }
+  }
+  return $slacks
+}
+
 proc ndft::terminal_json {terminal} {
   switch -- [llength $terminal] {
     1 { return [json::write object port [json_string [lindex $terminal 0]]] }
@@ -309,8 +352,9 @@ proc ndft::json_scenes {values rename} {
   return [json::write object {*}$pairs]
 }
 
-# shift timing of every chained element; the session must be open
-proc ndft::shift_timing_json {stage {corner ""}} {
+# shift timing of every chained element; the session must be open. Given the functional setup
+# slacks by instance, each element also gets its own, or null
+proc ndft::shift_timing_json {stage {corner ""} {functional ""}} {
   variable hold_prefix
   set block [block]
   set rename [dict create]
@@ -386,6 +430,15 @@ proc ndft::shift_timing_json {stage {corner ""}} {
       }
     }
 
+    set extra {}
+    if {$functional ne ""} {
+      set slack null
+      if {[dict exists $functional [$inst getName]] && [dict get $functional [$inst getName]] ne ""} {
+        set slack [json_number [dict get $functional [$inst getName]]]
+      }
+      lappend extra functional_setup_slack $slack
+    }
+
     set load [expr {[sta::capacitance_ui_sta [get_property [sta::Pin_liberty_port $pin] capacitance]] * 1e15}]
     set slew [expr {[sta::time_ui_sta [get_property $pin slew_max]] * 1e9}]
     lassign [$inst getLocation] x y
@@ -411,7 +464,7 @@ proc ndft::shift_timing_json {stage {corner ""}} {
       clock [json_scenes $clock_times $rename] \
       transition [json_string $transition] \
       clock_path [json::write array {*}[lmap item $clock_path {json_string $item}]] \
-      {*}$checks]
+      {*}$checks {*}$extra]
   }
 
   # delay cells allowed, with their sizes
@@ -458,9 +511,9 @@ proc ndft::shift_timing_json {stage {corner ""}} {
     elements [json::write array {*}$records]]
 }
 
-proc ndft::write_shift_timing {path stage {corner ""}} {
+proc ndft::write_shift_timing {path stage {corner ""} {functional ""}} {
   with_shift_session $stage {
-    set text [shift_timing_json $stage $corner]
+    set text [shift_timing_json $stage $corner $functional]
   }
   write_file $path "$text\n"
   return $path
@@ -536,7 +589,7 @@ proc ndft::reorder {args} {
 
   timing_estimate
   set view [write_scan_view [file join $out_dir view.json] -stage cts]
-  set before [write_shift_timing [file join $out_dir timing_before.json] cts]
+  set before [write_shift_timing [file join $out_dir timing_before.json] cts "" [functional_setup_slacks]]
   set fingerprint [fingerprint]
   run_engine reorder plan --view $view --timing $before --scandef $scandef --out-dir $out_dir
   set edits [engine_edits [file join $out_dir edits.tcl] $fingerprint]

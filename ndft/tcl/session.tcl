@@ -174,7 +174,7 @@ proc ndft::shift_session_begin {stage} {
   set period [constraint set_shift_period]
   set waveform [dict get [constraint set_test_clock] waveform]
   port_pin $port
-  set session [dict create stage $stage saved [dict create] created 0 propagated ""]
+  set session [dict create stage $stage saved [dict create] created 0 propagated "" groups ""]
 
   try {
     # a clock that the block's SDC already puts on the port serves as the test clock
@@ -204,17 +204,7 @@ proc ndft::shift_session_begin {stage} {
       dict set session propagated $clock
     }
 
-    set held [list [dict get [constraint set_scan_ports] scan_enable] 1]
-    if {[has_constraint set_test_mode]} {
-      set mode [constraint set_test_mode]
-      lappend held [dict get $mode port] [dict get $mode value]
-    }
-    foreach {port value} $held {
-      touch_case [port_pin $port] ""
-      foreach {iterm load_value} [held_loads $port $value] {
-        touch_case [sta_pin $iterm] $load_value
-      }
-    }
+    hold_test_ports 1
     dict for {port value} [constraint set_test_setup] {
       touch_case [port_pin $port] $value
     }
@@ -225,10 +215,61 @@ proc ndft::shift_session_begin {stage} {
   }
 }
 
+# scan enable and test mode at their shift values, or at the opposite ones for functional mode,
+# held on their loads with the ports themselves left free
+proc ndft::hold_test_ports {shift} {
+  set held [list [dict get [constraint set_scan_ports] scan_enable] $shift]
+  if {[has_constraint set_test_mode]} {
+    set mode [constraint set_test_mode]
+    set value [dict get $mode value]
+    lappend held [dict get $mode port] [expr {$shift ? $value : 1 - $value}]
+  }
+  foreach {port value} $held {
+    touch_case [port_pin $port] ""
+    foreach {iterm load_value} [held_loads $port $value] {
+      touch_case [sta_pin $iterm] $load_value
+    }
+  }
+}
+
+# functional mode, for the setup slack of the chained elements' outputs
+proc ndft::functional_session_begin {} {
+  variable session
+  if {[dict size $session] > 0} {
+    fail 111 "a timing session is already open"
+  }
+  set session [dict create stage functional saved [dict create] created 0 propagated "" groups ""]
+
+  try {
+    hold_test_ports 0
+
+    # the test clock stops at its multiplexers in functional mode, but a shift-mode SDC still times
+    # the scan ports against it, so it is made asynchronous to the other clocks for the session
+    set port [dict get [constraint set_test_clock] port]
+    foreach existing [all_clocks] {
+      foreach source [get_property $existing sources] {
+        if {[get_full_name $source] eq $port && [llength [all_clocks]] > 1
+            && [dict get $session groups] eq ""} {
+          set_clock_groups -asynchronous -name ndft_functional -group $existing
+          dict set session groups ndft_functional
+        }
+      }
+    }
+    sta::find_timing
+  } on error {message options} {
+    shift_session_end
+    return -options $options $message
+  }
+}
+
+# ends either session
 proc ndft::shift_session_end {} {
   variable session
   if {[dict size $session] == 0} {
     return
+  }
+  if {[dict get $session groups] ne ""} {
+    unset_clock_groups -asynchronous -name [dict get $session groups]
   }
   dict for {pin value} [dict get $session saved] {
     if {[saved_case $pin] ne ""} {
@@ -249,6 +290,15 @@ proc ndft::shift_session_end {} {
 
 proc ndft::with_shift_session {stage body} {
   shift_session_begin $stage
+  try {
+    uplevel 1 $body
+  } finally {
+    shift_session_end
+  }
+}
+
+proc ndft::with_functional_session {body} {
+  functional_session_begin
   try {
     uplevel 1 $body
   } finally {

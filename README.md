@@ -75,7 +75,7 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | ndft func-paths | built; proves every scan input of both configurations false in functional mode | `doc/specification.rst` |
 | ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | restitch after a netlist drop | not built | |
-| unit tests | 1,051 pass (`make test`) | |
+| unit tests | 1,033 pass (`make test`, in the CI rehearsal of `runs/ci.md` and since) | |
 | planted faults | F001, F002, F004 and F005 caught, F003 equivalent (`make faults`, outside CI) | `tests/faults/faults.csv` |
 
 ### Bars on the full-size core (commit 39fd0a7, committed seed)
