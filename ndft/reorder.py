@@ -51,6 +51,11 @@ class HopModel:
         self.scenes = timing["scenes"]
         self.margin = margin
         self.records = {record["name"]: record for record in timing["elements"]}
+        for name, record in self.records.items():
+            slack = record.get("functional_setup_slack")
+            if slack is not None and (isinstance(slack, bool) or not isinstance(slack, (int, float))
+                                      or slack != slack or abs(slack) == float("inf")):
+                raise NdftError(109, f"timing file: {name} has functional_setup_slack {slack!r}, not a number")
         self.pessimism = timing.get("clock_pessimism") or {}
         self.offsets = {}
         self.guards = {}
@@ -783,7 +788,7 @@ def _ps(value):
 def reorder_text(section):
     lines = ["Reorder", f"  hold margin {section['margin_ns'] * 1000:.1f} ps, "
                         f"{section['reconnected']} scan inputs reconnected",
-             f"  {section['setup_held']} hops held back for functional setup ("
+             f"  {section['setup_held']} {'hop' if section['setup_held'] == 1 else 'hops'} held back for functional setup ("
              f"{section['setup_critical_ns'] * 1000:.1f} ps of slack kept, {section['setup_ps_per_um']:.1f} ps per um)"]
     rows = [(row["segment"], row["flops"], f"{row['wire_before_um']:.1f}", f"{row['wire_after_um']:.1f}",
              row["short_hops_before"], row["short_hops_after"], row["setup_held"], row["reconnected"], row["note"])
