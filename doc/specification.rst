@@ -470,7 +470,10 @@ re-times and repeats. After routing, ``ndft fix-hold --eco`` reads extracted par
 session of its own, places its cells with every existing cell locked, and routes the touched nets. The round is
 repeated until no violation remains or each remaining one is shown to be unfixable (its setup slack at the shift
 period has no room for the smallest delay cell, or no legal site lies within reach), with a budget of three
-rounds. Each path left is listed in the report with the figures that stop it.
+rounds. Each path left is listed in the report with the figures that stop it. After routing, a scan input short
+of the margin by 0.5 ps or less is not repaired: each round costs a detailed route of the whole block, and the
+rerouting of one round moves neighbouring paths by about that much. The report still counts such inputs below the
+margin.
 
 For ``reorder`` and ``fix-hold``, ``--lib`` gives the slow corner and ``--lib-fast`` the fast one. ``--rc-script``
 (default the platform's ``setRC.tcl``) sets wire RC for estimates before routing. ``--eco`` takes

@@ -20,6 +20,9 @@ MAX_SERIES = 3
 # cells are chosen to pass the margin by this much (ns), so that the wiring of a later pass or
 # route does not take a repaired path back below it
 TARGET_GUARD = 0.002
+# after routing, a scan input that is short of the margin by no more than this (ns) is left alone, since each
+# round costs a detailed route of the whole block and rerouting the touched nets moves neighbours by about as much
+ECO_TOLERANCE = 0.0005
 # the first cell takes the scan input's place on the functional net, so its input capacitance
 # is kept this close to the pin's (fF) where any fitting run allows
 LOAD_TOLERANCE_FF = 0.1
@@ -369,17 +372,17 @@ class Choice:
         self.late = late or {}
 
 
-def choose_cells(element, timing, table):
+def choose_cells(element, timing, table, tolerance=0.0):
     """The smallest run of delay cells that lifts hold to the margin at every scene and leaves
     setup slack at least the margin, led by a cell that loads the functional net as the scan
-    input did."""
+    input did. An input short of the margin by no more than the tolerance counts as met."""
     margin = timing.margin
     need = {scene: margin - element.hold[scene]["slack"] for scene in timing.scenes if scene in element.hold}
     room = {}
     for scene in timing.scenes:
         value = timing.setup_room(element, scene)
         room[scene] = value - margin if value is not None else float("inf")
-    if not need or max(need.values()) <= 0:
+    if not need or max(need.values()) <= tolerance:
         return Choice(element, "met")
     need = {scene: value + TARGET_GUARD for scene, value in need.items()}
     if min(room.values()) + margin < 0:
@@ -508,7 +511,8 @@ def choice_record(choice, timing):
 def run_choose(args):
     timing = Timing(args.timing)
     table = DelayTable(timing)
-    choices = [choose_cells(timing.elements[name], timing, table) for name in sorted(timing.elements)]
+    tolerance = ECO_TOLERANCE if args.eco else 0.0
+    choices = [choose_cells(timing.elements[name], timing, table, tolerance) for name in sorted(timing.elements)]
     acting = [choice for choice in choices if choice.cells]
     edits = edits_for(acting, timing, table, int(timing.data.get("next_hold_index") or 0))
     step = f"round {args.pass_number}" if args.eco else f"pass {args.pass_number}"
