@@ -382,7 +382,7 @@ def choose_cells(element, timing, table, tolerance=0.0):
     for scene in timing.scenes:
         value = timing.setup_room(element, scene)
         room[scene] = value - margin if value is not None else float("inf")
-    if not need or max(need.values()) <= tolerance:
+    if not need or max(need.values()) <= tolerance + 1e-9:
         return Choice(element, "met")
     need = {scene: value + TARGET_GUARD for scene, value in need.items()}
     if min(room.values()) + margin < 0:
