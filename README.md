@@ -73,79 +73,78 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | stock-stitcher baseline | routed on the reduced core and on three placement seeds of the full-size core; signoff timing, layout, logic and decks run on the committed seed | `runs/cpu-full.md` |
 | ndft stitch, replay, trace, simgen | built; run on both configurations | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft func-paths | built; proves every scan input of both configurations false in functional mode | `doc/specification.rst` |
-| ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
+| ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; the reorder guards functional setup; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | restitch after a netlist drop | not built | |
-| unit tests | 1,033 pass (`make test`, in the CI rehearsal of `runs/ci.md` and since) | |
-| planted faults | F001, F002, F004 and F005 caught, F003 equivalent (`make faults`, outside CI) | `tests/faults/faults.csv` |
+| unit tests | 1,077 pass (`make test`, in the CI rehearsal at commit 91bdf3d) | |
+| planted faults | F001, F002, F004 and F005 caught, F003 equivalent (`make faults`, outside CI) | `runs/faults.md` |
 
-### Bars on the full-size core (commit 39fd0a7, committed seed)
+### Bars on the full-size core (commits e5143cd and 32c03eb, committed seed)
 
 Slacks in ps from signoff at the slow (SS) and fast (FF) corners with the 5% derate, from
 `flow/scripts/bars.py`, which leaves out the lockup latch's borrowing endpoint. Rerun noise is the spread over
-the baseline's three placement seeds. Functional hold is also given without the scan inputs, which signoff's
-functional mode times although they are proved false there (`runs/cpu-full.md`).
+the baseline's three placement seeds. Functional hold is given without the scan inputs, which signoff's
+functional mode times although they are proved false there (`runs/cpu-full.md`, last section).
 
 | bar | base (noise) | ndft | state |
 |---|---|---|---|
 | 1 balance: longest chain, L = 237 | 244 | 237 | met |
-| 2 shift hold SS / FF | 36.8 / 7.4 | 24.0 / 2.8 | met; scan inputs at least 10.0 at FF, by the tool's repair |
-| 2 shift setup SS | 188.2 | 187.2 | met |
-| 3 func setup SS, worst | 0.5 (17.7) | -16.3 | within noise |
-| 3 func setup SS, total | 0 (56.4) | -178.3 | missed (known issue 1) |
-| 3 func hold SS, functional endpoints | 39.8 (2.7) | 40.0 | met |
-| 3 func hold FF, functional endpoints | 7.8 (1.6) | 2.8 | missed by 3.4 (known issue 2) |
-| 3 area (um2) | 5,261.9 (28.7) | 5,173.1 | met (-1.7%) |
+| 2 shift hold SS / FF | 36.8 / 7.4 | 26.3 / 3.1 | met; scan inputs at least 9.6 at FF, by the tool's repair |
+| 2 shift setup SS | 188.2 | 187.3 | met |
+| 3 func setup SS, worst / total | 0.5 / 0 (17.7 / 56.4) | 1.8 / 0 | met |
+| 3 func hold SS, functional endpoints | 39.8 (2.7) | 39.8 | met |
+| 3 func hold FF, functional endpoints | 7.8 (1.6) | 3.1 | missed by 3.1 (known issue 1) |
+| 3 area (um2) | 5,261.9 (28.7) | 5,165.6 | met (-1.8%) |
 | 3 router violations | 0 | 0 | met |
-| 3 DRC markers per rule | | | missed in 6 unjudged rules (known issue 3) |
+| 3 DRC markers per rule | | | six unjudged rules above seed 1 (known issue 2) |
 | 4 trace, shift simulation, replay of every pass | | pass | met |
 | 4 equivalence with scan off | pass | pass | met |
 
-### Bars on the reduced core (commit 39fd0a7)
+### Bars on the reduced core (commits e5143cd and d04c180)
 
-| bar | base | ndft | state |
+| bar | base (noise) | ndft | state |
 |---|---|---|---|
 | 1 balance: longest chain, L = 95 | 99 | 95 | met |
-| 2 shift hold SS / FF (ps) | 35.9 / 8.8 | 26.2 / 10.0 | met, by the tool's repair |
-| 3 func setup SS (ps) | 19.6 | 6.6 | 13.0 ps worse; the reduced core's noise is not measured |
-| 3 area (um2) | 1,739.5 | 1,697.9 | met (-2.4%) |
+| 2 shift hold SS / FF (ps) | 35.9 / 8.8 | 22.2 / 10.0 | met, by the tool's repair |
+| 3 func setup SS (ps) | 19.6 (19.4) | 9.2 | within noise |
+| 3 func hold SS / FF, functional endpoints (ps) | 39.6 / 8.8 (0.2 / 1.0) | 38.9 / 10.9 | FF met; SS 0.7 below, beyond the noise |
+| 3 area (um2) | 1,739.5 (5.2) | 1,697.8 | met (-2.4%) |
 | 4 trace, shift simulation, replay, equivalence | | pass | met |
-| signoff timing, layout, logic | | 18 checks pass, size fails | known issue 6 |
+| signoff timing, layout, logic | | 18 checks pass, size fails | known issue 5 |
 
 ## Known issues
 
 Each item gives its reason. Missed targets, failing tests and parts not yet built are all listed here.
 
-1. Functional setup at full size: the tool branch's total negative setup slack at SS is -178.3 ps over 26
-   multiplier endpoints, against 0 on the baseline's committed seed and a rerun noise of 56.4 ps; its worst slack
-   (-16.3 ps) lies within the noise (17.7 ps). Timing the branch's databases before and after each pass showed that
-   the post-route ECO cost 0.2 ps and the clock-tree pass after CTS 4.9 ps, by lengthening scan hops out of flops
-   that start critical paths. A reorder that keeps those hops short is being built; the rest of the loss came
-   with global routing and its repair, whose result spreads by 29 ps over the baseline's seeds.
-2. Functional hold at FF at full size: 2.8 ps at an SRAM write-data pin on the tool branch, against 7.8 ps on the
-   baseline with 1.6 ps of noise. Both are the flow's own hold repair of a functional path, with the same margin;
-   the cause of the difference is not found.
-3. DRC: signoff's drc check passes on every run, but by the letter of bar 3 (no rule with more markers than the
-   baseline) the tool branch has more unjudged markers in six kit rules of signoff's 36 sampled windows, M4.S.5
-   (+33) and V1.S.4 (+24) beyond the baseline seeds' spread. These rules are broken by stock blocks too.
-4. Electrical: every full-size run fails signoff's slew limit on some pins left by the flow's repair: the baseline
-   on 219 pins (seed 1), 0 (seed 2) and 7 (seed 3), the tool branch on 36 (worst 0.356 ns at a buffer of the flow's
-   repair). Seed 2 and seed 3 of the baseline also miss functional setup (-17.2 and -0.03 ps).
-5. CI takes longer than its twenty-minute aim: the last rehearsal of `.ci/run` in a fresh clone passed in 23.5
-   minutes (`runs/ci.md`). The reduced core's detailed routing and the ECO's detailed routing are half of it; each
-   ECO round repeats the whole block's pin access. A larger hold margin
-   before routing, to leave the ECO nothing to do, cost 1,134 delay cells on the reduced core and was dropped.
-6. The CPU core is smaller than its estimates: 34,627 cells after synthesis at full size against about 45,000,
+1. Functional hold at FF at full size: 3.1 ps at an SRAM write-data pin on the tool branch, against 7.8 ps on the
+   baseline's committed seed with 1.6 ps of noise. The path is the flow's own functional hold repair in both
+   branches. Timed before and after the tool's clock-tree pass it moved by 0.3 ps (19.2 to 18.8 ps, placement
+   estimate); routing took it to 3.1 ps. The first tool run gave 2.8 ps. Two runs, no fix yet. The reduced core's
+   functional hold at SS is 0.7 ps below its baseline, beyond 0.2 ps of noise, with 38.9 ps of slack.
+2. DRC: signoff's drc check passes on every run, but by the letter of bar 3 (no rule with more markers than the
+   baseline) the tool branch has more unjudged markers in six kit rules of signoff's 36 sampled windows, V1.S.4 (+44)
+   beyond the baseline seeds' spread. The markers lie inside SDFHx1 flops and small gates, none on a cell the tool
+   added. These rules are broken by stock blocks too.
+3. Electrical: every full-size run fails signoff's slew limit on pins left by the flow's repair: the baseline on
+   219 pins (seed 1), 0 (seed 2) and 7 (seed 3), the tool branch on 38 (worst 0.346 ns, a gate of the flow's
+   repair). Seeds 2 and 3 of the baseline also miss functional setup (-17.2 and -0.03 ps).
+4. CI is near its twenty-minute aim (`runs/ci.md`). The reduced core's detailed routing and the ECO's one routed
+   round are most of it; each ECO round repeats the whole block's pin access. A larger hold margin before routing,
+   to leave the ECO nothing to do, cost 1,134 delay cells on the reduced core and was dropped.
+5. The CPU core is smaller than its estimates: 34,627 cells after synthesis at full size against about 45,000,
    and 13,413 in the reduced configuration against about 5,000. The designs were neither padded nor cut. The
    reduced count exceeds 1.5 times the planned 5,000, which signoff's size check fails.
-7. `ndft restitch` (netlist drops) is not built.
-8. `make faults` is not part of `make ci`, to keep CI near its aim; its last run is in the table above.
-9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
+6. `ndft restitch` (netlist drops) is not built.
+7. `make faults` is not part of `make ci`, to keep CI near its aim; its last run is in `runs/faults.md`.
+8. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
    borrows time and OpenSTA gives a borrowing latch zero slack. `flow/scripts/bars.py` leaves latch setup checks
    out unless negative.
-10. signoff's functional mode reads the block's SDC, which does not carry the proved false paths to the scan
-    inputs, so its functional hold figures include the scan inputs. Both figures are given.
+9. signoff's functional mode reads the block's SDC, which does not carry the proved false paths to the scan
+   inputs, so its functional hold figures include the scan inputs. Both figures are given in the run records.
+10. The full-size tool branch's last run took its ECO's first round before the post-route tolerance landed and its
+    second round after it; the reduced core's last development run had three rounds, before it.
 11. `tests/unit/test_holdfix_openroad.py` needs CTS databases of the mini block that only the clock-tree pass's
-    bring-up built, so it runs under `make test-clocktree-openroad` and not in CI.
+    bring-up built, so it runs under `make test-clocktree-openroad` and not in CI (it passed, 2 tests, at commit
+    956e042).
 12. The shift simulation replaces the platform's flop and latch models in its run-time copies with behavioural
     equivalents that sample once the clock nets settle, because a zero-delay flop behind one more clock buffer
     takes its neighbour's new bit. It cannot show a missing latch or a hold miss; the trace and the timing do.
@@ -157,4 +156,6 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     as removing the bound on the crossings; they are bounded by set_max_delay with set_false_path -hold instead.
 16. The stage report dates the committed seed's baseline stages as stale, because the placement stage was run
     again, with an identical database (sha256 95bfd138...), after the baseline's stitch had started.
-17. Rerun noise comes from three seeds only, which can understate the spread of total negative slack.
+17. Rerun noise comes from three seeds only, which can understate the spread, of total negative slack above all.
+18. A stage that runs the tool is redone when any file of the tool changes, since its stamp covers all of
+    `ndft/`; the full-size records name the commits whose tool made them.

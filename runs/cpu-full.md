@@ -110,9 +110,7 @@ adds a buffer there, after this run. The clock-slew misses are on the bus-side F
 the tree the stock CTS built; they are not yet explained. Equivalence with test mode and scan enable held at 0
 has not been run on this branch.
 
-![placement of the full-size core, tool branch](cpu-full-ndft-placement.png)
-
-The lockup latch is the red mark on the right, beside its launch flop of the bus interface.
+The picture of the tool branch's placement is at the end of this record, from its latest run.
 
 ## First attempt at the seeds
 
@@ -259,8 +257,8 @@ at the slow corner):
 The ECO cost 0.2 ps. The clock-tree pass after CTS cost 4.9 ps: the reorder lengthened scan hops out of flops that
 start critical functional paths, for example `m_result_q_reg[5]/QN`, whose load rose from 2.47 to 3.01 fF and whose
 clock-to-output from 77.2 to 80.9 ps. The rest came with global routing, its repair and detailed routing, whose
-worst setup after repair spread from -5.4 to -34.1 ps over the baseline's three seeds. A reorder that does not
-lengthen the hops of critical launch flops is the fix under way; this run predates it.
+worst setup after repair spread from -5.4 to -34.1 ps over the baseline's three seeds. The reorder was changed
+to keep those hops short, and the branch was run again (next section).
 
 Unjudged DRC markers per rule in signoff's 36 sampled windows (the same windows on every run, since the die is
 the same):
@@ -286,3 +284,90 @@ the same):
 signoff judges none of these rules, which stock blocks break too, and passes drc on every run. By the letter of
 bar 3 (no rule with more markers than the baseline) the tool branch misses in six rules, two of them (M4.S.5 by
 33 and V1.S.4 by 24) beyond the spread of the baseline's seeds.
+
+## Tool branch with the setup guard (commits e5143cd and 32c03eb)
+
+The same target, `make cpu-ndft-run`, again from the committed seed's placed database, after the reorder was made
+to guard functional setup (commit e5143cd): it times functional mode before it reorders, and a hop out of a flop
+with little functional setup slack may not grow (the specification's clock-tree pass). During the run's ECO the
+post-route tolerance of commit 32c03eb landed, so the ECO's second round already left inputs within 0.5 ps of the
+margin alone; its first round chose as before. The flow and RTL are unchanged.
+
+Before routing, with the flow's placement estimate and the same SDC (`build/diag`, slow corner for setup, fast for
+hold):
+
+| database | worst setup | total negative | worst hold FF |
+|---|---:|---:|---:|
+| flow's CTS (4_cts_flow.odb) | +0.39 | 0 | 14.7 |
+| after reorder (20 hops held back) and fix-hold (179 cells) | +0.36 | 0 | 14.7 |
+
+From `flow/scripts/stage_report.py build/cpu/full place ndft`:
+
+| stage | wall (min) | peak (GB) | cells | std-cell area (um2) | notes |
+|---|---:|---:|---:|---:|---|
+| stitch | 0.4 | 0.83 | | | 16 chains, 3,782 flops, longest 237 |
+| func-paths | 0.1 | 0.26 | | | 3,783 pins proved |
+| cts | 5.3 | 1.59 | 43,419 | 5,180.1 | |
+| reorder | 2.3 | 1.88 | | | 2,005 scan inputs reconnected; estimated short hops 509 to 161 |
+| fix-hold | 2.6 | 1.99 | | | 179 delay cells, 13.06 um2 |
+| grt | 17.8 | 2.10 | 43,736 | 5,210.2 | |
+| route | 24.4 | 12.36 | | | 0 violations |
+| fix-hold --eco | 16.7 | 12.79 | | | 80 delay cells, 5.83 um2, one routed round |
+| final | 2.4 | 2.41 | 43,816 | 5,216.1 | |
+
+After routing, extraction found no shift hold violation and 80 scan inputs under the 10 ps margin at the fast
+corner (worst 2.2 ps). The ECO's first round repaired them in 911 s, 825 of them detailed routing; its second found
+two inputs at 9.6 ps, within the tolerance, and routed nothing.
+
+`make cpu-ndft-checks` passed all 12 checks again. signoff (`full-ndft-guard`, `full-ndft-guard-logic`,
+`full-ndft-guard-decks`) passed 13 timing and layout checks, failing electrical only (38 slew pins at SS, worst
+0.346 ns at `_57318_/A2`, a gate of the flow's repair), all 5 logic checks and both decks checks. Functional
+setup passes signoff's slack check.
+
+| figure (ps, um2) | baseline seed 1 | noise | ndft | bar |
+|---|---:|---:|---:|---|
+| longest chain (L = 237) | 244 | | 237 | 1: met |
+| shift hold SS / FF | 36.8 / 7.4 | | 26.3 / 3.1 | 2: met, no violation; scan inputs at least 9.6 at FF |
+| shift setup SS | 188.2 | 18.0 | 187.3 | 2: met |
+| func setup SS, worst / total | 0.5 / 0 | 17.7 / 56.4 | 1.8 / 0 | 3: met |
+| func setup FF, worst | 276.7 | 3.2 | 278.7 | 3: met |
+| func hold SS, functional endpoints | 39.8 | 2.7 | 39.8 | 3: met |
+| func hold FF, functional endpoints | 7.8 | 1.6 | 3.1 | 3: missed by 3.1 |
+| std-cell area | 5,261.9 | 28.7 | 5,165.6 | 3: met (-1.8%) |
+| router violations | 0 | | 0 | 3: met |
+| equivalence with scan off | pass | | pass | 4: met |
+
+The functional hold miss at FF is again the flow's repair of a functional path into an SRAM's write-data pin. At
+CTS the path has 19.2 ps of hold at FF before the clock-tree pass and 18.8 ps after it (placement estimate), so the
+tool's passes moved it by 0.3 ps; routing took it to 3.1 ps. The baseline's routed worst is 7.8 ps, on another SRAM
+pin.
+
+Unjudged DRC markers per rule in the same 36 windows:
+
+| rule | seed 1 | seed 2 | seed 3 | ndft | seeds' spread |
+|---|---:|---:|---:|---:|---:|
+| GATE.S.1 | 22 | 0 | 0 | 0 | 22 |
+| LIG.LISD.S.7 | 12 | 0 | 0 | 12 | 12 |
+| LIG.S.4-5 | 1,482 | 1,473 | 1,586 | 1,486 | 113 |
+| LIG.SDT.S.8 | 3 | 0 | 0 | 3 | 3 |
+| M1.S.2 | 1,666 | 1,672 | 1,782 | 1,682 | 116 |
+| M1.S.6 | 357 | 423 | 381 | 364 | 66 |
+| M4.S.3 | 16 | 9 | 20 | 12 | 11 |
+| M4.S.4 | 4 | 5 | 8 | 2 | 4 |
+| M4.S.5 | 592 | 591 | 570 | 560 | 22 |
+| M5.S.5 | 20 | 14 | 6 | 12 | 14 |
+| V0.S.1 | 10 | 4 | 2 | 11 | 8 |
+| V1.S.4 | 346 | 354 | 346 | 390 | 8 |
+| V2.M3.AUX.2 | 1,981 | 2,017 | 1,981 | 1,981 | 36 |
+| V4.M5.AUX.2 | 4,108 | 4,096 | 4,108 | 4,108 | 12 |
+| V5.M6.AUX.2 | 768 | 728 | 773 | 779 | 45 |
+
+Six rules have more markers than seed 1, and V1.S.4 (+44) more than the seeds' spread. Mapping each V1.S.4 marker to
+the cell under it (`build/diag/drc_cells.py`) gives 246 inside SDFHx1 flops on this branch against 242 on the
+baseline, and the rest inside small gates (AOI21, OAI21, NAND2); none lies on a cell the tool added. The count
+follows which cells fall in the sampled windows.
+
+![placement of the full-size core, tool branch with the setup guard](cpu-full-ndft-placement.png)
+
+Macros are dark grey, sequential cells blue, other cells light grey, the tool's delay cells green (drawn larger
+than they are) and the lockup latch red, on the right beside its launch flop of the bus interface.

@@ -151,3 +151,27 @@ macros in the baseline; neither touches the chains. The reduced core's rerun noi
 `make cpu-reduced-ndft-checks` passed all 12 checks: the trace of the reordered chains, the false-path proof on
 the routed netlist, the shift simulation, and a replay of each of the four passes (stitch, reorder, fix-hold,
 fix-hold --eco), each equal to the run's database.
+
+## Placement seeds and the tool branch with the setup guard (commits e5143cd and d04c180)
+
+`make -j2 cpu-reduced-base-seeds FLOW_CORES=3` ran the baseline from placement seeds 2 and 3 (the full-size
+record describes the seeding). Both chained the same 1,516 flops into chains of up to 99 and routed with no
+violation. `make cpu-reduced-ndft-run FLOW_CORES=4` ran the tool branch again with the reorder's functional-setup
+guard (2 hops held back, 728 scan inputs reconnected, 40 delay cells after CTS and 21 after routing, the ECO in
+three rounds, before the post-route tolerance landed). `make cpu-reduced-ndft-checks` passed all 12 checks, and
+signoff passed 18 timing, layout and logic checks and failed only size (folder `reduced-ndft-guard`).
+
+From `flow/scripts/bars.py ... --noise base seed2 seed3 --leave-out '*/SI' 'ndft_lockup_*/D'` (ps, um2; the hold
+figures leave out the scan inputs, which are proved false in functional mode):
+
+| figure | seed 1 | seed 2 | seed 3 | noise | ndft |
+|---|---:|---:|---:|---:|---:|
+| std-cell area | 1,739.5 | 1,744.2 | 1,739.1 | 5.2 | 1,697.8 (-2.4%) |
+| func setup SS | 19.6 | 34.6 | 15.1 | 19.4 | 9.2 |
+| func hold SS | 39.6 | 39.6 | 39.5 | 0.2 | 38.9 |
+| func hold FF | 8.8 | 8.0 | 9.0 | 1.0 | 10.9 |
+| shift setup SS | 183.7 | 212.7 | 187.9 | 29.0 | 193.5 |
+| shift hold FF (all endpoints) | 8.8 | 8.0 | 9.0 | 1.0 | 10.0 |
+
+No endpoint has negative slack on any of the four runs. Functional setup at SS is 10.4 ps below seed 1, within the
+19.4 ps of noise. Functional hold at SS is 0.7 ps below seed 1, against 0.2 ps of noise, with 38.9 ps of slack left.
