@@ -127,9 +127,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
 3. Electrical: every full-size run fails signoff's slew limit on pins left by the flow's repair: the baseline on
    219 pins (seed 1), 0 (seed 2) and 7 (seed 3), the tool branch on 38 (worst 0.346 ns, a gate of the flow's
    repair). Seeds 2 and 3 of the baseline also miss functional setup (-17.2 and -0.03 ps).
-4. CI is near its twenty-minute aim (`runs/ci.md`). The reduced core's detailed routing and the ECO's one routed
-   round are most of it; each ECO round repeats the whole block's pin access. A larger hold margin before routing,
-   to leave the ECO nothing to do, cost 1,134 delay cells on the reduced core and was dropped.
+4. CI meets its twenty-minute aim with little to spare: the last rehearsal of `.ci/run` in a fresh clone passed
+   in 19 minutes 41 seconds on a lightly loaded machine (`runs/ci.md`). The reduced core's detailed routing and the
+   ECO's routed round are half of it; each ECO round repeats the whole block's pin access. A larger hold margin
+   before routing, to leave the ECO nothing to do, cost 1,134 delay cells on the reduced core and was dropped.
 5. The CPU core is smaller than its estimates: 34,627 cells after synthesis at full size against about 45,000,
    and 13,413 in the reduced configuration against about 5,000. The designs were neither padded nor cut. The
    reduced count exceeds 1.5 times the planned 5,000, which signoff's size check fails.

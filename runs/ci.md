@@ -50,3 +50,28 @@ against the aim of twenty.
 The flow is the critical path, and two detailed routes (the flow's and the ECO's first round) take half of it.
 The reduced core gave the same figures as the development run of the same commit's flow (38 and 25 delay cells,
 final setup 6.6 ps at the slow corner).
+
+## Rehearsal at commit 91bdf3d
+
+The same procedure on commit 91bdf3d, which adds the reorder's functional-setup guard and the post-route
+tolerance, on a machine that was otherwise running two short signoff jobs. It passed in 19 minutes 41 seconds.
+
+| step | time |
+|---|---:|
+| unit tests: 1,077 passed (beside the flow) | 2.7 min |
+| CPU testbench, 7 runs on each configuration, all pass (beside the flow) | about 3 min |
+| reduced core: synth | 0.5 min |
+| floorplan | 0.8 min |
+| place | 2.3 min |
+| ndft stitch and func-paths | 0.2 min |
+| cts | 0.7 min |
+| ndft reorder | 0.6 min |
+| ndft fix-hold (40 delay cells) | 0.7 min |
+| grt | 0.9 min |
+| route | 5.1 min |
+| ndft fix-hold --eco (15 delay cells, one routed round) | 5.0 min |
+| final | 0.9 min |
+| checks (12 passed) | about 1 min |
+
+The ECO's second round found no input more than 0.5 ps short of the margin and routed nothing, where the
+previous rehearsal spent a second detailed route on one input.
