@@ -102,7 +102,10 @@ def outcome():
 
 @pytest.mark.parametrize("name", list(CASES))
 def test_membership_lengths_latches_and_segments_kept(outcome, name):
-    result = outcome(name)
+    structure_kept(outcome(name))
+
+
+def structure_kept(result):
     before, after = result.before, result.after
     assert len(after) == len(before), f"{len(before)} chains became {len(after)}"
     for index, (old, new) in enumerate(zip(before, after)):

@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "cases" / "clocktre
 import reordercase  # noqa: E402
 import setupcase  # noqa: E402
 from conftest import ChangeList, Netlist  # noqa: E402
-from test_reorder_engine import OUTPUTS, segments, trace  # noqa: E402
+from test_reorder_engine import OUTPUTS, segments, structure_kept, trace  # noqa: E402
 
 RUNS = reordercase.runs_folder("setup")
 CASES = {
@@ -213,20 +213,7 @@ def test_report_counts_the_hops_held_back(outcome, name):
 @pytest.mark.parametrize("name", ["segments", "critical", "buffered"])
 def test_membership_lengths_latches_and_segments_kept(outcome, name):
     result = outcome(name)
-    before, after = result.before, result.after
-    assert len(after) == len(before), f"{len(before)} chains became {len(after)}"
-    for index, (old, new) in enumerate(zip(before, after)):
-        old_latches = [item for item in old if result.case.kinds[item] == "latch"]
-        new_latches = [item for item in new if result.case.kinds[item] == "latch"]
-        assert new_latches == old_latches, f"chain {index}: latches {old_latches} became {new_latches}"
-        old_segments = segments(result.case, old)
-        new_segments = segments(result.case, new)
-        old_lengths = [len(run) for run in old_segments]
-        new_lengths = [len(run) for run in new_segments]
-        assert new_lengths == old_lengths, f"chain {index}: segment lengths {old_lengths} became {new_lengths}"
-        for position, (old_run, new_run) in enumerate(zip(old_segments, new_segments)):
-            assert sorted(new_run) == sorted(old_run), \
-                f"chain {index} segment {position}: {sorted(set(old_run) ^ set(new_run))} moved in or out"
+    structure_kept(result)
     assert result.after != result.before, "no segment was reordered, so the checks above show nothing"
 
 

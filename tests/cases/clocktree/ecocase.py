@@ -1,5 +1,4 @@
 import json
-import os
 import shutil
 import subprocess
 import sys
@@ -13,20 +12,11 @@ TOLERANCE = 0.0005
 
 
 def runs_folder(prefix):
-    """This session's folder under the build folder; those of sessions that have ended are removed."""
-    BUILD.mkdir(parents=True, exist_ok=True)
-    for folder in BUILD.glob(f"{prefix}-*"):
-        pid = folder.name.rsplit("-", 1)[1]
-        if pid.isdigit() and int(pid) != os.getpid() and not Path(f"/proc/{pid}").exists():
-            shutil.rmtree(folder, ignore_errors=True)
-    return BUILD / f"{prefix}-{os.getpid()}"
+    return holdcase.runs_folder(prefix, BUILD)
 
 
 def environment():
-    values = dict(os.environ)
-    values["PYTHONPATH"] = str(REPO) + os.pathsep + values.get("PYTHONPATH", "")
-    values["NDFT_CACHE"] = str(BUILD / "cache")
-    return values
+    return holdcase.environment(BUILD)
 
 
 def run_module(arguments, out_dir):

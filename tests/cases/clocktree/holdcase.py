@@ -175,20 +175,20 @@ def timing_data(elements, libraries, margin=0.02, hold_cells=None, next_index=0)
 
 # running the engine
 
-def runs_folder(prefix):
+def runs_folder(prefix, build=BUILD):
     """This session's folder under the build folder; those of sessions that have ended are removed."""
-    BUILD.mkdir(parents=True, exist_ok=True)
-    for folder in BUILD.glob(f"{prefix}-*"):
+    build.mkdir(parents=True, exist_ok=True)
+    for folder in build.glob(f"{prefix}-*"):
         pid = folder.name.rsplit("-", 1)[1]
         if pid.isdigit() and int(pid) != os.getpid() and not Path(f"/proc/{pid}").exists():
             shutil.rmtree(folder, ignore_errors=True)
-    return BUILD / f"{prefix}-{os.getpid()}"
+    return build / f"{prefix}-{os.getpid()}"
 
 
-def environment():
+def environment(build=BUILD):
     values = dict(os.environ)
     values["PYTHONPATH"] = str(REPO) + os.pathsep + values.get("PYTHONPATH", "")
-    values["NDFT_CACHE"] = str(BUILD / "cache")
+    values["NDFT_CACHE"] = str(build / "cache")
     return values
 
 
