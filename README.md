@@ -124,9 +124,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    baseline) the tool branch has more unjudged markers in six kit rules of signoff's 36 sampled windows, V1.S.4 (+44)
    beyond the baseline seeds' spread. The markers lie inside SDFHx1 flops and small gates, none on a cell the tool
    added. These rules are broken by stock blocks too.
-3. Electrical: every full-size run fails signoff's slew limit on pins left by the flow's repair: the baseline on
-   219 pins (seed 1), 0 (seed 2) and 7 (seed 3), the tool branch on 38 (worst 0.346 ns, a gate of the flow's
-   repair). Seeds 2 and 3 of the baseline also miss functional setup (-17.2 and -0.03 ps).
+3. Electrical: signoff's slew limit fails on functional gate inputs whose nets the flow's repair left slow: on
+   the baseline's seed 1 (219 pins) and seed 3 (7), not on seed 2, and on the tool branch (38, worst 0.346 ns at
+   `_57318_/A2`). None of the tool branch's pins is a scan pin or on a cell the tool added. Seeds 2 and 3 of the
+   baseline also miss functional setup (-17.2 and -0.03 ps).
 4. CI meets its twenty-minute aim with little to spare: the last rehearsal of `.ci/run` in a fresh clone passed
    in 19 minutes 41 seconds on a lightly loaded machine (`runs/ci.md`). The reduced core's detailed routing and the
    ECO's routed round are half of it; each ECO round repeats the whole block's pin access. A larger hold margin

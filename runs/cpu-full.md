@@ -321,7 +321,8 @@ two inputs at 9.6 ps, within the tolerance, and routed nothing.
 
 `make cpu-ndft-checks` passed all 12 checks again. signoff (`full-ndft-guard`, `full-ndft-guard-logic`,
 `full-ndft-guard-decks`) passed 13 timing and layout checks, failing electrical only (38 slew pins at SS, worst
-0.346 ns at `_57318_/A2`, a gate of the flow's repair), all 5 logic checks and both decks checks. Functional
+0.346 ns at `_57318_/A2`, all inputs of functional gates, none a scan pin or on a cell the tool added), all 5
+logic checks and both decks checks. Functional
 setup passes signoff's slack check.
 
 | figure (ps, um2) | baseline seed 1 | noise | ndft | bar |
