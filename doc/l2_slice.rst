@@ -318,7 +318,7 @@ Clocks
      - edges used
      - logic
    * - ``slice_clk``
-     - 1.25 ns planned for both configurations, to be set near the limit at the first placement
+     - 1.9 ns in both configurations, near the limit found at the first placement
      - rising and falling
      - the whole slice
    * - ``test_clk``
@@ -352,8 +352,12 @@ drives the flops of both edges and the tag arrays, and through the inverter ``u_
      - the memory drives its outputs from rising edges, so sampling and launching at the falling edge gives half
        a cycle of hold margin in each direction at the boundary
 
-At 1.25 ns the half cycle from the tag arrays' clock to the data arrays' clock leaves 625 ps for the tag access
-(218 ps in the Liberty file), the 21-bit compare, the way enable and the data arrays' setup (50 ps).
+The half cycle from the tag arrays' clock to the data arrays' clock holds the tag access (218 ps in the Liberty
+file), the 21-bit compare, the way enable and the data arrays' setup (50 ps). The way enable and the data
+arrays' write data also follow the whole lookup decision (queue head, hit, MSHR match), and these half-cycle
+paths set the period. At the first full-size placement with a 1.25 ns clock they missed by up to 351 ps (the
+victim capture, the data arrays' enable and write data and the fill buffers' data, 1,252 endpoints), while the
+full-cycle paths missed by 31 ps at most, so the clock was set to 1.9 ns, where the half cycle is 950 ps.
 
 Resets
 ------

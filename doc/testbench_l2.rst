@@ -53,7 +53,7 @@ choose these values.
 Clock and pins
 ~~~~~~~~~~~~~~
 
-``slice_clk`` has the period given by ``+period_ns`` (1.25 ns by default). ``test_clk``, ``test_mode``,
+``slice_clk`` has the period given by ``+period_ns`` (1.9 ns by default). ``test_clk``, ``test_mode``,
 ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not read. The requester and the memory change their
 outputs 100 ps after a rising edge, as flops would. The bench places every edge of ``slice_rst_n`` at a random
 point of the cycle at least 100 ps from either clock edge.
@@ -307,7 +307,7 @@ be taken in the first cycle after it:
 Runs
 ----
 
-Every run passes ``+verilator+seed+1`` and ends with ``+period_ns=1.25``, as signoff runs them.
+Every run passes ``+verilator+seed+1`` and ends with ``+period_ns=1.9``, as signoff runs them.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,8 @@ FLOW_OR_K := 1
 FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # the tool's stitch step takes its arguments from NDFT_STITCH_ARGS; after a netlist drop the step is a restitch
-# from the previous branch's files (NDFT_STITCH_COMMAND='restitch --scandef FILE --stil FILE')
+# from the previous branch's files (NDFT_STITCH_COMMAND='restitch --scandef FILE --stil FILE'), which go in
+# NDFT_STITCH_INPUTS so that the stitch is redone when their content changes
 NDFT ?= $(FLOW_ROOT)/bin/ndft
 NDFT_STITCH_ARGS ?=
 NDFT_STITCH_COMMAND ?= stitch
@@ -158,6 +159,7 @@ define flow_ndft_branch
 $(call flow_stage,$(1),$(2),stitch,place,$(FLOW_WORK_$(1))/stamps/$(4)/place.done,$(3),func,\
 	--value NDFT_STITCH_ARGS='$(NDFT_STITCH_ARGS) $(NDFT_FUNCPATHS_ARGS)' --file $(FLOW_ROOT)/flow/scripts/branch_sdc.tcl \
 	$(if $(filter-out stitch,$(NDFT_STITCH_COMMAND)),--value NDFT_STITCH_COMMAND='$(NDFT_STITCH_COMMAND)') \
+	$(addprefix --file ,$(NDFT_STITCH_INPUTS)) \
 	--file $(FLOW_ROOT)/flow/scripts/branch_netlist.tcl $(NDFT_STAMP_FILES),\
 	@test -n '$(NDFT_STITCH_ARGS)' || { echo 'NDFT_STITCH_ARGS is empty'; exit 1; } && \
 	mkdir -p $(call flow_results,$(1),$(2)) && \

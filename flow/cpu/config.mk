@@ -40,6 +40,19 @@ export SRAM_COLUMNS = {left u_fetch.u_icache.g_way[0].u_data u_fetch.u_icache.g_
                         u_dcache.g_way[1].u_data u_dcache.g_way[1].u_tag}
 endif
 
+# the netlist drop: a third data-cache way, whose arrays stand under the fourth instruction-cache way in the east
+# half of the spine, pins towards the data cache, since a third way on the right is taller than the core
+ifeq ($(CPU_DROP),dc3)
+export VERILOG_TOP_PARAMS = DC_WAYS 3
+export SRAM_COLUMNS = {left u_fetch.u_icache.g_way[0].u_data u_fetch.u_icache.g_way[0].u_tag \
+                        u_fetch.u_icache.g_way[1].u_data u_fetch.u_icache.g_way[1].u_tag} \
+                      {west u_fetch.u_icache.g_way[2].u_data u_fetch.u_icache.g_way[2].u_tag} \
+                      {east u_fetch.u_icache.g_way[3].u_data u_fetch.u_icache.g_way[3].u_tag \
+                        u_dcache.g_way[2].u_data u_dcache.g_way[2].u_tag} \
+                      {right u_dcache.g_way[0].u_data u_dcache.g_way[0].u_tag \
+                        u_dcache.g_way[1].u_data u_dcache.g_way[1].u_tag}
+endif
+
 # scan: the FIFO pointers' synchronizer stages stay plain flops, the spare register stays as it is
 export SYNCHRONIZER_FLOPS = *.u_sync_rptr.* *.u_sync_wptr.*
 export DONT_TOUCH_FLOPS = u_spare.spare_q_reg*

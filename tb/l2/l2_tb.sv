@@ -103,10 +103,10 @@ module l2_tb;
 
   // clock
 
-  real period = 1.25;
+  real period = 1.9;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period)) period = 1.25;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.9;
     forever #(period / 2) slice_clk = ~slice_clk;
   end
 

@@ -21,7 +21,7 @@ def main():
     parser.add_argument("--bench", required=True, type=pathlib.Path)
     parser.add_argument("--folder", required=True, type=pathlib.Path)
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--period", default="1.25", help="slice clock period added last, as signoff adds it")
+    parser.add_argument("--period", default="1.9", help="slice clock period added last, as signoff adds it")
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--expect-fail", action="store_true", help="every run must fail (planted faults)")
     parser.add_argument("runs", nargs="+")
