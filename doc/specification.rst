@@ -404,8 +404,12 @@ Connections
   buffer of the ``set_buffer_cell`` master beside the port.
 * Tie cells left without loads are removed.
 * A lockup latch is placed to the right of its launch flop in the same row and orientation, or to the left where
-  the core ends, and a scan-out buffer inside the core next to its port; legalization then moves them to free
-  sites. Beside means within 10 um (Manhattan) after legalization.
+  the core ends. A scan-out buffer that the tool adds is placed beside the chain's last element (flop or latch)
+  by the same rule, so that the element drives a short wire and the buffer drives the wire to the port, which can
+  be long, since the ports lie on the die's edge and the chain's last flops where placement put them. A scan-in
+  buffer that the tool adds is placed inside the core next to its port. Legalization then moves these cells to
+  free sites. Beside means within 10 um (Manhattan) after legalization. A buffer or inverter that the flow put on
+  a scan-out port is left where the flow placed it.
 * A pin that is still connected is disconnected before it is connected again.
 * Every chained flop's scan-enable pin must already be driven from the scan-enable port (NDFT-108); the tool does
   not rewire scan enable.
@@ -489,7 +493,11 @@ For ``reorder`` and ``fix-hold``, ``--lib`` gives the slow corner and ``--lib-fa
 layers as the flow did. fix-hold needs ``set_hold_cells``; without ``set_hold_margin`` the margin is 0.
 
 The reorder keeps the last flop of a segment that ends at a lockup latch in its place, since it launches into the
-latch, and leaves a segment that holds ORDERED runs whole. Buffers that fed a scan input from its old predecessor
+latch, and leaves a segment that holds ORDERED runs whole. A chain whose scan-out buffer the tool added
+(``ndft_sobuf_<chain>``, found by its name on the net to the scan-out port) is costed from its last element to
+the scan-out port, since the buffer follows the last element: when the reorder changes the last element, the
+buffer is placed again beside the new one by the stitch's rule and legalized with every other instance locked,
+and the change list holds its ``place`` line. A buffer of the flow on the port is a fixed terminal, as before. Buffers that fed a scan input from its old predecessor
 are removed with that hop. A hop short of the margin costs 5 um of wire plus 1 um for each ps of shortfall. The
 hold of a new hop is estimated from the launch time, the capture clock's late arrival and the clock pessimism
 removed at the last shared clock pin.

@@ -66,16 +66,21 @@ class Connections:
         return result
 
 
-def latch_location(view, launch, latch_master):
-    """Beside the launch flop in its row, on the right unless the core ends there."""
-    flop_width = view.masters[launch.master]["width"]
-    latch_width = view.masters[latch_master]["width"]
-    x, y = launch.sequential.location
-    if x + flop_width + latch_width <= view.core[2]:
-        x = x + flop_width
+def beside_location(view, element_master, location, orientation, master):
+    """Beside an element in its row and orientation, on the right unless the core ends there."""
+    element_width = view.masters[element_master]["width"]
+    width = view.masters[master]["width"]
+    x, y = location
+    if x + element_width + width <= view.core[2]:
+        x = x + element_width
     else:
-        x = x - latch_width
-    return int(x), int(y), launch.sequential.orientation
+        x = x - width
+    return int(x), int(y), orientation
+
+
+def latch_location(view, launch, latch_master):
+    return beside_location(view, launch.master, launch.sequential.location, launch.sequential.orientation,
+                           latch_master)
 
 
 def port_location(view, port, master):
@@ -123,12 +128,14 @@ def build(plan, view, library, command="stitch"):
             connections.drop_load(current, inst, pin)
         changes.add("connect", inst, pin, net)
 
+    last_elements = {}
     for chain in plan.chains:
         previous, chain.scan_in_inverted = scan_in_net(view, library, chain.scan_in)
         if previous == view.ports[chain.scan_in].net:
             previous = _buffer_scan_in(chain, view, library, changes)
         chain.start_net = previous
         latches = {latch.launch.name: latch for latch in chain.latches}
+        last = None
         for flop in chain.flops:
             connect_scan_input(flop.name, flop.scan.scan_in, flop.net(flop.scan.scan_in), previous)
             output = flop.net(flop.scan.output)
@@ -138,6 +145,7 @@ def build(plan, view, library, command="stitch"):
                 changes.add("connect", flop.name, flop.scan.output, output)
                 flop.sequential.pins[flop.scan.output] = output
             previous = output
+            last = (flop.master, flop.sequential.location, flop.sequential.orientation)
 
             latch = latches.get(flop.name)
             if latch is not None:
@@ -150,11 +158,13 @@ def build(plan, view, library, command="stitch"):
                 changes.add("connect", latch.name, latch.pins["output"], latch.output_net)
                 changes.added.append((latch.name, latch.master))
                 previous = latch.output_net
+                last = (latch.master, (x, y), orientation)
         chain.end_net = previous
+        last_elements[chain.index] = last
 
     # scan-out ports once every scan input is rewired, so that shared tie nets are seen whole
     for chain in plan.chains:
-        _connect_scan_out(chain, chain.end_net, view, library, changes, connections)
+        _connect_scan_out(chain, chain.end_net, last_elements[chain.index], view, library, changes, connections)
 
     # tie cells left without loads
     for (inst, pin, master), net, connected in connections.emptied_ties():
@@ -192,7 +202,7 @@ def _buffer_scan_in(chain, view, library, changes):
     return net
 
 
-def _connect_scan_out(chain, net, view, library, changes, connections):
+def _connect_scan_out(chain, net, last_element, view, library, changes, connections):
     port = view.ports[chain.scan_out]
     port_net = port.net
     chain.scan_out_buffer = None
@@ -235,10 +245,12 @@ def _connect_scan_out(chain, net, view, library, changes, connections):
         changes.add("disconnect", tie[0], tie[1])
         connections.detach_tie(tie, port_net)
 
+    # beside the last element, so that the buffer and not the element drives the long wire to the port
     buffer_pins = check_buffer(view, library)
     master = view.constraints.buffer_cell
     name = f"ndft_sobuf_{chain.index}"
-    x, y, orientation = port_location(view, port, master)
+    element_master, location, orientation = last_element
+    x, y, orientation = beside_location(view, element_master, location, orientation, master)
     changes.add("add_inst", name, master, x, y, orientation)
     changes.add("connect", name, buffer_pins["input"], net)
     changes.add("connect", name, buffer_pins["output"], port_net)

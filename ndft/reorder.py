@@ -184,6 +184,7 @@ class Segment:
         self.end_driver = None
         self.end_inverted = False
         self.start_element = None
+        self.scan_out_buffer = None
 
 
 class Tour:
@@ -515,6 +516,9 @@ class Reorder:
                 break
             if segment.end_driver is None:
                 segment.end_driver = (driver["inst"], cell.master)
+                # the tool's own buffer moves with the last flop, so the segment is still costed to the port
+                if driver["inst"] == f"ndft_sobuf_{segment.chain}":
+                    segment.scan_out_buffer = (driver["inst"], cell.master)
             segment.end_inverted ^= role == "inverter"
             input_pin = library_cell.inputs()[0].name
             current = cell.net(input_pin)
@@ -619,6 +623,24 @@ def connection_edits(chains):
     return edits, removed
 
 
+def scan_out_buffer_moves(view, chains):
+    """The tool's scan-out buffer of each chain whose last flop changed, placed beside the new one
+    by the stitch's rule; the Tcl side legalizes it with every other instance locked."""
+    edits = []
+    for chain_index in sorted(chains):
+        segment = chains[chain_index]["segments"][-1]
+        last = segment.order[-1]
+        if segment.scan_out_buffer is None or last.net(last.scan.output) == segment.end_net:
+            continue
+        name, master = segment.scan_out_buffer
+        if (view.masters.get(master) or {}).get("width") is None:
+            raise NdftError(109, f"scan view {view.source}: master {master} of {name} has no size in masters")
+        x, y, orientation = changes_module.latch_location(view, last, master)
+        edits.append(("place", name, x, y, orientation, "PLACED"))
+        segment.row["note"] = f"{name} moved beside {last.name}"
+    return edits
+
+
 def assemble(view, library, flops, chains):
     """The reordered chains as the plan objects that the SCANDEF, STIL and report writers take."""
     plan = plan_module.Plan(flops, view.constraints.chain_count)
@@ -699,6 +721,7 @@ def run_plan(args):
     margin = view.constraints.hold_margin or 0.0
     rows = reorder_segments(work, chains, margin)
     edits, removed = connection_edits(chains)
+    edits += scan_out_buffer_moves(view, chains)
 
     plan = assemble(view, library, flops, chains)
     check(plan, chains)

@@ -459,8 +459,8 @@ proc ndft::atomically {body} {
   return $result
 }
 
-# apply a parsed list; with legalize, earlier instances are held LOCKED while the new and
-# resized ones are legalized, and the place lines of every instance that moved are returned
+# apply a parsed list; with legalize, earlier instances are held LOCKED while the new, resized and
+# placed ones are legalized, and the place lines of every instance that moved are returned
 proc ndft::apply_edits {edits source legalize} {
   set block [block]
   dry_run $edits $source
@@ -469,15 +469,15 @@ proc ndft::apply_edits {edits source legalize} {
   foreach inst [$block getInsts] {
     dict set earlier [$inst getName] 1
   }
-  set swapped [dict create]
+  set movable [dict create]
   foreach edit $edits {
     set arguments [lassign $edit number primitive]
     if {[catch {ndft::cl::$primitive {*}$arguments} message options]} {
       regsub {^ndft: error NDFT-\d+: } $message "" message
       fail 110 "$source line $number: $message"
     }
-    if {$primitive eq "swap_master"} {
-      dict set swapped [lindex $arguments 0] 1
+    if {$primitive in {swap_master place}} {
+      dict set movable [lindex $arguments 0] 1
     }
   }
   if {!$legalize} {
@@ -489,7 +489,7 @@ proc ndft::apply_edits {edits source legalize} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set before $name [placement_of $inst]
-    if {[dict exists $earlier $name] && ![dict exists $swapped $name]} {
+    if {[dict exists $earlier $name] && ![dict exists $movable $name]} {
       lappend held $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }

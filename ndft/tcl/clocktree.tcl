@@ -736,11 +736,13 @@ proc ndft::reorder {args} {
   run_engine reorder plan --view $view --timing $before --scandef $scandef --out-dir $out_dir
   set edits [engine_edits [file join $out_dir edits.tcl] $fingerprint]
 
-  # scan inputs move between existing nets, so nothing is legalized
+  # scan inputs move between existing nets; only a scan-out buffer of the tool that follows a new last
+  # flop is legalized, with every other instance locked
   set lines [change_list_header "reorder -constraints [dict get $options constraints] -scandef $scandef" $fingerprint]
   lappend lines {*}[edit_lines $edits]
+  set legalize [expr {[lsearch -index 1 $edits place] >= 0}]
   atomically {
-    apply_edits $edits edits.tcl 0
+    lappend lines {*}[apply_edits $edits edits.tcl $legalize]
     timing_estimate
     set after [write_shift_timing [file join $out_dir timing_after.json] cts]
     run_engine reorder measured --out-dir $out_dir --timing $after \

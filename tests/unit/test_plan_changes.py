@@ -150,14 +150,28 @@ def test_scan_out_port_gets_a_buffer_only_when_driven_by_a_tie(outcome, case):
                   if any(cell["master"].startswith("TIELO") and cell["pins"]["L"]["net"] ==
                          result.netlist.ports[port]["net"] for cell in result.view["cells"].values())}
     assert tie_driven, "the case has no tie-driven scan-out port"
+    sequentials = {record["name"]: record for record in result.view["sequentials"]}
+    masters = result.view["masters"]
+    core_right = result.view["core"][2]
     for index, chain in enumerate(result.chains):
         name = f"ndft_sobuf_{index}"
         if chain["scan_out"] in tie_driven:
             assert name in added, f"chain {index} ends at tie-driven {chain['scan_out']} without {name}"
-            x, y = int(added[name][2]), int(added[name][3])
-            px, py = result.netlist.ports[chain["scan_out"]]["position"]
-            distance = (abs(x - px) + abs(y - py)) / dbu
-            assert distance <= 10.0, f"{name} is {distance:.1f} um from {chain['scan_out']}"
+            _, master, x, y, orientation = added[name]
+            last = chain["elements"][-1]["name"]
+            if last in added:
+                _, last_master, lx, ly, last_orientation = added[last]
+                lx, ly = int(lx), int(ly)
+            else:
+                record = sequentials[last]
+                last_master, (lx, ly), last_orientation = record["master"], record["location"], record["orientation"]
+            # beside the chain's last element by the lockup latch's rule
+            right = lx + masters[last_master]["width"]
+            wanted_x = right if right + masters[master]["width"] <= core_right else lx - masters[master]["width"]
+            assert (int(x), int(y), orientation) == (wanted_x, ly, last_orientation), \
+                f"{name} at {x} {y} {orientation}, {last} at {lx} {ly} {last_orientation}"
+            distance = (abs(int(x) - lx) + abs(int(y) - ly)) / dbu
+            assert distance <= 10.0, f"{name} is {distance:.1f} um from {last}"
         else:
             assert name not in added, f"{name} added for a port already driven by a buffer"
 
