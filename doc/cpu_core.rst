@@ -610,7 +610,8 @@ bypass the arrays.
      - 4 + 2
      - 1 + 1
 
-With ``DC_WAYS`` set to 3 the data cache has three ways and the block has 14 SRAMs.
+With ``DC_WAYS`` set to 3, which the define ``CPU_THIRD_DC_WAY`` selects at full size for the netlist drop, the
+data cache has three ways and the block has 14 SRAMs.
 
 The RTL instantiates the macros by name. A macro's read data is used only in the cycle after the read that
 produced it, and the caches track that themselves, so nothing depends on what ``rd_out`` shows after a write or

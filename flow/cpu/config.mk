@@ -43,7 +43,7 @@ endif
 # the netlist drop: a third data-cache way, whose arrays stand under the fourth instruction-cache way in the east
 # half of the spine, pins towards the data cache, since a third way on the right is taller than the core
 ifeq ($(CPU_DROP),dc3)
-export VERILOG_TOP_PARAMS = DC_WAYS 3
+export VERILOG_DEFINES = -DCPU_THIRD_DC_WAY
 export SRAM_COLUMNS = {left u_fetch.u_icache.g_way[0].u_data u_fetch.u_icache.g_way[0].u_tag \
                         u_fetch.u_icache.g_way[1].u_data u_fetch.u_icache.g_way[1].u_tag} \
                       {west u_fetch.u_icache.g_way[2].u_data u_fetch.u_icache.g_way[2].u_tag} \

@@ -11,7 +11,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 set config [expr {[info exists ::env(CPU_CONFIG)] ? $::env(CPU_CONFIG) : "full"}]
 
 # core_clk is set near the limit found at placement, for each configuration
-set core_period [dict get {full 1250 reduced 1000} $config]
+set core_period [dict get {full 1250 reduced 1000 drop 1250} $config]
 set bus_period 2000
 set test_period 10000
 

@@ -1,5 +1,6 @@
 # the tree builder would put the SRAMs on a macro tree of their own, clocked well before the flops:
-# their clock pins come off here and hang on the register tree after it is built
+# their clock pins come off here and hang on the register tree after it is built. An SRAM whose clock net
+# reaches no register (an array clock behind its own inverter) keeps its net, which gets a tree of its own.
 set ::flow_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -10,6 +11,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set net [$clock_pin getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      incr registers
+    }
+  }
+  if {!$registers} {
+    continue
+  }
   lappend ::flow_sram_clocks [$inst getName] [$net getName]
   $clock_pin disconnect
 }

@@ -7,7 +7,11 @@ module cpu_core #(
   parameter bit MUL_ITERATIVE = 1'b1
 `else
   parameter int IC_WAYS       = 4,
+`ifdef CPU_THIRD_DC_WAY
+  parameter int DC_WAYS       = 3,
+`else
   parameter int DC_WAYS       = 2,
+`endif
   parameter int REG_COUNT     = 32,
   parameter int FIFO_DEPTH    = 8,
   parameter bit MUL_ITERATIVE = 1'b0

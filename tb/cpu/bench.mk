@@ -26,8 +26,9 @@ TB_CPU_FLAGS   := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -
                   -Irtl/cpu -I$(TB_CPU_DIR) -j $(TB_CPU_JOBS)
 TB_CPU_DEFINES_full    :=
 TB_CPU_DEFINES_reduced := -DCPU_REDUCED
+TB_CPU_DEFINES_drop    := -DCPU_THIRD_DC_WAY
 
-.PHONY: tb-cpu tb-cpu-full tb-cpu-reduced tb-cpu-programs tb-cpu-coverage \
+.PHONY: tb-cpu tb-cpu-full tb-cpu-reduced tb-cpu-drop tb-cpu-programs tb-cpu-coverage \
         tb-cpu-coverage-full tb-cpu-coverage-reduced tb-cpu-clean
 
 tb-cpu: tb-cpu-full tb-cpu-reduced
@@ -62,6 +63,9 @@ endef
 
 $(eval $(call TB_CPU_CONFIG,full))
 $(eval $(call TB_CPU_CONFIG,reduced))
+
+# the full core after the netlist drop (a third data-cache way), outside tb-cpu
+$(eval $(call TB_CPU_CONFIG,drop))
 
 tb-cpu-coverage: tb-cpu-coverage-full tb-cpu-coverage-reduced
 

@@ -11,7 +11,11 @@ module cpu_tb;
 `else
   localparam int    REGISTERS = 32;
   localparam int    IC_WAYS = 4;
+`ifdef CPU_THIRD_DC_WAY
+  localparam int    DC_WAYS = 3;
+`else
   localparam int    DC_WAYS = 2;
+`endif
   localparam int    OUTSTANDING = 16;
   localparam string PROGRAM = "tb/cpu/workload.hex";
 `endif
