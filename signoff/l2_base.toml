@@ -1,0 +1,1 @@
+# the stock stitcher adds no cells of its own
