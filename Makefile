@@ -10,10 +10,13 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/drc.mk
 include flow/release.mk
+include flow/l2/block.mk
+include flow/cpu/drop.mk
 include tb/cpu/bench.mk
 include model/l2/model.mk
 include tb/l2/bench.mk
 -include tests/faults/faults.mk
+include tests/cases/drop/mini/drop.mk
 
 # unit tests of the tool; the fix-hold test on the mini block needs its CTS database, so it has a target of
 # its own
@@ -40,13 +43,20 @@ test-clocktree-openroad: clocktree-mini
 
 tb: tb-cpu
 
-# the continuous-integration run: the reduced CPU core through the tool's flow, the planted faults, unit tests
-# and bench, three jobs at a time, the flow with every core the machine has
+# the continuous-integration run: the reduced CPU core through the tool's flow, the mini block's netlist drop
+# restitched, the planted faults, unit tests and bench, four jobs at a time, the flows with every core the
+# machine has
 CI_CORES ?= $(shell nproc)
 ci:
-	$(MAKE) -j3 --output-sync=target ci-reduced faults-run test tb-cpu FLOW_CORES=$(CI_CORES)
+	$(MAKE) -j4 --output-sync=target ci-reduced ci-restitch faults-run test tb-cpu FLOW_CORES=$(CI_CORES)
 
 .PHONY: ci-reduced
 ci-reduced:
 	$(MAKE) cpu-reduced-ndft-run
 	$(MAKE) cpu-reduced-ndft-checks
+
+# the mini drop in a work folder of its own, so that it shares no stamps with another run of the mini block
+CI_RESTITCH_WORK := $(FLOW_BUILD)/ci-restitch
+.PHONY: ci-restitch
+ci-restitch:
+	$(MAKE) mini-drop FLOW_WORK_mini=$(CI_RESTITCH_WORK)/mini

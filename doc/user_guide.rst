@@ -152,7 +152,8 @@ command substitution. A file that is to serve all commands must keep to that sub
      - lockup latch masters, transparent while the clock is low (DLLx1) and high (DHLx1)
    * - ``ndft::set_buffer_cell``
      - ``MASTER``
-     - buffer added at a scan-in port that has none, and at a scan-out port driven by a tie cell
+     - buffer added at a scan-in port that has none (placed beside the port), and at a scan-out port driven by a
+       tie cell (placed beside the chain's last element, and moved by the reorder when that element changes)
    * - ``ndft::exclude``
      - ``-instances PATTERN -reason TEXT``
      - flops left off every chain, with the reason that the report gives, as often as needed

@@ -10,10 +10,10 @@ mini block's tool branch across a drop.
 | `build_tiny_drop.tcl` | places a tiny netlist as `tests/cases/tcl/build_tiny.tcl` does, reading `NDFT_DROP_NETLIST` and writing `NDFT_DROP_DB` |
 | `mini/mini.sv` | the mini block (`tests/cases/mini/mini.sv`) after a drop: the accumulator narrowed from 16 to 8 bits, the SRAM read register from 21 to 16 bits and the bus counter from 8 to 6 bits (15 flops gone), and an 8-bit history register on the core clock and 3 falling-edge error bits on the bus clock added (11 new flops) |
 | `mini/config.mk` | the mini flow's settings with the drop's RTL |
-| `mini/drop.mk` | the tool's branch on the mini block, then on the drop with a restitch from the first branch's reorder files, each followed by its checks |
+| `mini/drop.mk` | the tool's branch on the mini block, then on the drop with a restitch from the first branch's reorder files, each followed by its checks; included by the Makefile |
+| `mini/restitch_figures.py` | prints the restitch's figures after the drop's checks, and fails on a missing report or on no kept flop in order |
 
-The mini run takes the two placements and two branches to the final stage and checks both, which took 19.5
-minutes on 4 cores in the run of `runs/restitch-mini.md`:
+The mini run takes the two placements and two branches to the final stage and checks both. `make ci` runs it
+as `make ci-restitch`, in `build/ci-restitch/`. By hand, in a folder of its own:
 
-    make -f Makefile -f tests/cases/drop/mini/drop.mk mini-drop FLOW_BUILD=$PWD/build/drop \
-      FLOW_WORK_mini=$PWD/build/drop/mini FLOW_CORES=4
+    make -j2 mini-drop FLOW_WORK_mini=$PWD/build/drop/mini
