@@ -91,12 +91,12 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | ndft stitch, replay, trace, simgen | built; run on both configurations | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft func-paths | built; proves every scan input of both configurations false in functional mode | `doc/specification.rst` |
 | ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; the reorder guards functional setup; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
-| ndft restitch (netlist drops) | built; run on a drop of the mini block through the whole tool branch (141 of 152 flops kept, 140 on their old chain in order, 1 moved, every check passed); not run on the CPU core's cache-way drop | `runs/restitch-mini.md` |
+| ndft restitch (netlist drops) | built; runs end to end in `make ci` on a drop of the mini block (141 of 152 flops kept, 140 on their old chain in order, 1 moved, 12 checks on each branch); on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; that branch has not finished routing | `runs/restitch-mini.md`, `runs/cpu-drop.md` |
 | ndft fix-hold --eco --func-hold-margin | built; restores functional hold after routing to the flow's margin; full size, release run: worst functional hold at FF 3.1 to 14.6 ps (seed 1) and 13.3 to 14.7 ps (seed 3) | `runs/cpu-func-hold.md` |
 | unit tests | 1,640 pass (`pytest tests/unit` in a fresh clone at commit c984af9; 1,158 in the CI rehearsal at c9d4615) | `runs/ci.md` |
 | planted faults | in `make ci`: F001, F002, F004 and F005 caught, F003 equivalent (rehearsal at c9d4615) | `runs/faults.md` |
 | user guide | written, and followed from a clean checkout on the mini block | `doc/user_guide.rst` |
-| L2 cache slice | specified, protocol model-checked (`make model`), RTL written and linted, self-checking testbench (`make tb-l2`); no flow yet | `doc/l2_slice.rst`, `doc/testbench_l2.rst` |
+| L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; baseline and tool branch started, see known issue 21 | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md` |
 
 ### Bars on the full-size core (release run at commit 6fdd7bc)
 
@@ -138,7 +138,10 @@ on every baseline; seed 2's tool branch passed all 21 checks it ran (known issue
 Each item gives its reason. Missed targets, failing tests and parts not yet built are all listed here.
 
 1. The release run at commit 6fdd7bc finished on all three seeds, but tool changes after it have no full-size
-   figures; the README's bars come from that commit.
+   figures; the README's bars come from that commit. The one tool change since, the scan-out buffer's placement
+   (commit 2523b7b), was being rerun on seed 3 of the release 1.0 core and had not finished routing at commit
+   time. Release 2 (the L2 slice and the core after the drop, each beside its baseline on three seeds, whole-die
+   DRC, `make release` from a clean checkout, `ndft --version` 2.0) has not been run; `ndft --version` is 1.0.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
    did not touch. On seed 2, `value_q_reg[18]/SE` of a register-file flop loses its access point in every run;
    the ECO routes the named pin's net again after destroying its wires, at most three times, and in the release
@@ -154,22 +157,29 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    flow's repair left slow, and on the tool branches of seeds 1 (38 pins of functional gates, worst 0.346 ns) and 3
    (4 pins). One of seed 3's is the tool's scan-out buffer `ndft_sobuf_10` (0.431 ns against 0.32 ns): the stitch
    places the buffer beside its port at the die's lower left corner, 122 um from the chain's last flop, whose QN
-   drives that wire alone. Placing the buffer beside the last element is the planned fix and is not built. The
+   drives that wire alone. The stitch now places the buffer beside the chain's last element and the reorder moves
+   it with that element (commit 2523b7b, 15 tests from the specification, the mini block's branch passing its 12
+   checks); its full-size rerun has no figures yet (item 1). The
    baselines also miss functional setup at SS on every seed (-6.6, -17.2 and -0.03 ps).
 5. CI time: with the planted faults in `make ci`, the last rehearsal of `.ci/run` in a fresh clone (commit
    c9d4615) passed in 31 minutes 20 seconds on a machine loaded to about 28 on 15 cores by full-size runs; the
    faults were done at 10.5 minutes and the reduced flow set the time (`runs/ci.md`). The rehearsal before the
    faults joined took 19 minutes 41 seconds on a lightly loaded machine. A rehearsal on a quiet machine at the
    current commit has not been run. The reduced core's detailed routing and the ECO's routed round are most of the
-   flow's time; each ECO round repeats the whole block's pin access.
+   flow's time; each ECO round repeats the whole block's pin access. `make ci` now also runs the mini block's
+   netlist drop (`make ci-restitch`), which took 23 to 49 minutes alone on a machine loaded to 11 to 30 by other
+   runs; `make ci` with it has not been timed, so it may well exceed the twenty-minute aim.
 6. The full-size CPU core is smaller than its estimate: 41,313 cells after synthesis (38,696 without buffers and
    ties, signoff's count) against about 45,000. It was neither padded nor cut. The reduced configuration is now
    planned at 13,500 cells, derived from its parameters in `doc/cpu_core.rst`, and signoff's size check passes.
-7. `ndft restitch` has been run on a drop of the mini block only. The CPU core's cache-way drop (`DC_WAYS` from 2
-   to 3), a target of the second release, has no flow target and has not been run. The mini drop was placed
-   afresh, so its kept order cost about 300 um of scan wire against a stitch of the same database that keeps no
-   order, and fix-hold added 8 delay cells where the branch before the drop needed 4, because the reorder leaves
-   segments with ORDERED runs as they are (`runs/restitch-mini.md`).
+7. `ndft restitch` on the CPU core's cache-way drop (`make cpu-drop-...`, `CPU_THIRD_DC_WAY`) kept all 3,781
+   surviving flops on their old chain in their old order, with 386 new flops, none moved and no run split, but the
+   drop was placed afresh, so the reorder, which leaves segments with ORDERED runs as they are, ends with 38,688
+   um of scan wire against 8,645 um on the release 1.0 core, and fix-hold adds 522 delay cells against 179
+   (`runs/cpu-drop.md`). The mini drop showed the same cost on a small scale (`runs/restitch-mini.md`). The drop's
+   baseline and tool branch had not finished routing at commit time, and its seeds 2 and 3 have not been run, so
+   the drop has no bar figures. After the drop, the baseline's repair after CTS took 2.5 hours from -125 ps next to
+   the new arrays.
 8. The planted faults' sharing of the reduced flow's early stages rests on the flow's stamps naming every file a
    stage reads; no drawn row uses it yet (`tests/faults/README.md`).
 9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
@@ -202,5 +212,14 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     project's make (the user guide says so).
 20. The reduced core's functional hold at SS on the tool branch was 0.7 ps below its baseline, beyond 0.2 ps of
     noise, with 38.9 ps of slack (commit e5143cd, before the functional repair after routing existed).
-21. The second test block, the L2 cache slice, has its specification, protocol models, RTL and testbench, but no
-    flow configuration, baseline or tool run yet.
+21. The L2 slice's flow runs at 1.9 ns instead of the planned 1.25 ns: its half-cycle paths into the falling-edge
+    data arrays and buffers missed by 351 ps at the first placement, since the way enable follows the whole lookup
+    decision (`runs/l2.md`). The baseline of the committed seed routed with 0 violations and -28.8 ps of setup at
+    SS; signoff fails its slack (25 endpoints), electrical (42 pins over the slew limit) and rtl checks. The rtl
+    check pairs almost none of the slice's registers with the RTL, for a cause not found. The baselines of seeds 2
+    and 3 and the tool's branch of seed 2 were stopped in detailed routing for machine time, and the tool's branch
+    of the committed seed had not finished at commit time, so the slice has no bar figures.
+22. The reduced L2 configuration has no flow, and its bench catches 25 of 30 of signoff's mutants, below the 85%
+    bar; five of the six survivors are in the replacement-age update and victim choice, probably in sets that the
+    runs never fill (not shown).
+23. Whole-die DRC has not been run on either new block, which the second release asks for.

@@ -1,0 +1,89 @@
+# L2 slice, full size: first flow runs
+
+The L2 slice was taken through the flow for the first time at commits c5cac82 to e00733c (`flow/l2/`,
+`make l2-place`, `make l2-base l2-base-seeds`, `make l2-ndft-run`), on a machine shared with the CPU core's drop
+and the tool's rerun on the release 1.0 core, with a load average of 26 to 42 on 15 cores for most of the time.
+
+## Size and clock
+
+Synthesis gave 28,201 cells, 25,546 without buffers and ties (signoff's size check passes against the
+specification's estimate of about 25,000), 4,932.6 um2, 22.8% of it sequential, and 8 SRAMs. At 65% utilization
+and an aspect ratio of 1.7 the core is 7,641.7 um2, with two ways in a column on each side.
+
+The first placement, at the planned 1.25 ns, missed setup by 351 ps on 1,252 endpoints, all of them half-cycle
+paths from rising-edge flops into the falling-edge data arrays, fill buffers and victim capture. The full-cycle
+paths missed by 31 ps at most.
+
+| endpoints (1.25 ns, after placement) | count | worst (ps) |
+|---|---:|---:|
+| `u_lookup.capture_way_q_reg[*]/D` | 2 | -351.3 |
+| `u_lookup.g_way[*].u_data/ce_in` | 4 | -347.4 |
+| `u_lookup.g_way[*].u_data/wd_in[*]` | 128 | -246.9 |
+| `u_lookup.g_way[*].u_data/addr_in[*]` | 8 | -221.5 |
+| `u_fill.data_q_reg[*]/D` | 1,024 | -171.0 |
+| `u_lookup.g_way[*].u_tag/addr_in[*]` (full cycle) | 19 | -30.6 |
+
+The way enable follows the whole lookup decision (queue head, hit, MSHR match) inside the half cycle, about 40
+levels of logic. The clock was set to 1.9 ns, where the placement missed by 117 ps on 10 endpoints
+(`u_data/ce_in` and the victim capture). The flow's repair after CTS ended at +0.2 ps on the baseline of the
+committed seed, in 46 minutes of repair under the load above. The RTL was not changed.
+
+## CTS of the inverted array clock
+
+The first baseline stopped in CTS: `post_cts.tcl` looked for the data arrays' clock net, which only the SRAMs
+loaded, after CTS had removed it (`invalid command name "NULL"`). `pre_cts.tcl` now leaves an SRAM on its clock
+net when that net reaches no register, so the array clock behind `u_array_clock` gets a tree of its own. On the
+full CPU core every SRAM clock net reaches registers, so its CTS is unchanged.
+
+## Stitch
+
+The tool's stitch on the committed seed:
+
+    ndft: 3842 flops on 8 chains of at most 481, 1 lockup latches, 14 left off
+
+The 14 left off are the eight clock gates, the four dont-touch spares and the two flops of the reset
+synchronizer. Each chain holds 480 or 481 flops (L = 481), the falling-edge flops first, and chain 1 has the one lockup latch, from a
+falling-edge memory-port flop to a rising-edge flop. The reorder's scan wire estimate is 6,767 um, and fix-hold
+added 238 delay cells with no shift path failing (seed 2: 6,806 um and 231 cells).
+
+## Baseline, committed seed
+
+The stock stitcher's branch with the flow's repairs finished on the committed seed (`make l2-base`, stage report
+from `flow/scripts/stage_report.py`). The baselines of seeds 2 and 3 were stopped in detailed routing to give the
+machine to the tool's branch, and have not been rerun.
+
+| stage | wall (min) | peak (GB) | cells | area (um2) | setup (ps) | hold (ps) | other |
+|---|---:|---:|---:|---:|---:|---:|---|
+| place | 9.4 | 1.23 | 32,204 | 3,784.3 | -117.4 | 16.4 | |
+| stitch | 1.3 | 0.96 | | | | | 8 chains, 3,842 flops, longest 483 |
+| cts | 52.7 | 1.40 | 31,171 | 3,945.3 | -2.0 | 15.0 | |
+| grt | 47.4 | 1.83 | 31,273 | 3,954.9 | -25.6 | 15.0 | |
+| route | 108.5 | 9.50 | | | | | 0 DRC, 145,639 um wire |
+| final | 8.9 | 2.09 | 31,273 | 3,954.9 | -28.8 | 8.7 | setup slow -28.8, hold slow 33.1, setup fast 217.8, hold fast 8.8 |
+
+The routed setup slack at the slow corner is -28.8 ps, 1.5% of the 1.9 ns period, so the slice clock is near its
+limit as the test block asks. The placement picture is `runs/l2-base-placement.png` (SRAMs dark, flops blue).
+
+signoff (`signoff run signoff/l2.toml -D config=full -D variant=base --only timing,layout,logic,decks`) on this
+branch, at the time of writing, with the rest of its checks still running:
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 42 pins over; worst _52249_/A1 0.3712 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.028841 ns (at least 0), u_lookup.drain_index_reg[0]/QN to
+            u_lookup.g_way[1].u_data/wd_in[18]; 25 of 7982 endpoints miss, by 0.252 ns in all
+    FAIL  rtl          3 of 6 items passed
+            fail registers: 71 of 112 registers' next states differ from the RTL
+            note: 3727 registers of the RTL have no partner: u_write.data_q[192], ...
+
+Placement, grid, size, structure, macros, equiv (the routed netlist against the synthesized one), crossings,
+parasitics, corners, LVS, routing, clocks, exceptions, constraints, SDC, power and IR passed. The rtl check's
+register matching pairs almost none of the slice's registers with the RTL's, although the names in the netlist
+are those of synthesis (`u_write.data_q_reg[192]`); the cause is not found, and the same check passed on a
+floorplan database in an earlier preview. It is a listed miss.
+
+## Not finished
+
+The tool's branches on the committed seed and on seed 2 were started after the freeze record. Seed 1 was in
+detailed routing when this record was written, and seed 2 was stopped in detailed routing with the baselines of
+seeds 2 and 3. No bar on the L2 slice has a figure yet.
