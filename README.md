@@ -93,7 +93,7 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; the reorder guards functional setup; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft restitch (netlist drops) | built; runs end to end in `make ci` on a drop of the mini block (141 of 152 flops kept, 140 on their old chain in order, 1 moved, 12 checks on each branch); on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; that branch has not finished routing | `runs/restitch-mini.md`, `runs/cpu-drop.md` |
 | ndft fix-hold --eco --func-hold-margin | built; restores functional hold after routing to the flow's margin; full size, release run: worst functional hold at FF 3.1 to 14.6 ps (seed 1) and 13.3 to 14.7 ps (seed 3) | `runs/cpu-func-hold.md` |
-| unit tests | 1,640 pass (`pytest tests/unit` in a fresh clone at commit c984af9; 1,158 in the CI rehearsal at c9d4615) | `runs/ci.md` |
+| unit tests | 1,697 pass (`pytest tests/unit`, without the OpenROAD fix-hold test of `make test-clocktree-openroad`, in a fresh clone at commit 35e1f58; 1,158 in the CI rehearsal at c9d4615) | `runs/ci.md` |
 | planted faults | in `make ci`: F001, F002, F004 and F005 caught, F003 equivalent (rehearsal at c9d4615) | `runs/faults.md` |
 | user guide | written, and followed from a clean checkout on the mini block | `doc/user_guide.rst` |
 | L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; baseline and tool branch started, see known issue 21 | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md` |
