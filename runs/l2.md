@@ -65,7 +65,11 @@ The routed setup slack at the slow corner is -28.8 ps, 1.5% of the 1.9 ns period
 limit as the test block asks. The placement picture is `runs/l2-base-placement.png` (SRAMs dark, flops blue).
 
 signoff (`signoff run signoff/l2.toml -D config=full -D variant=base --only timing,layout,logic,decks`) on this
-branch, at the time of writing, with the rest of its checks still running:
+branch ends
+
+    SIGNOFF FAIL l2-full-base (not signed off): 18 passed; failed: rtl, slack, electrical
+
+with these failures:
 
     FAIL  electrical   7 of 13 items passed
             fail slew/func/SS: 42 pins over; worst _52249_/A1 0.3712 ns (at most 0.32)
@@ -77,7 +81,18 @@ branch, at the time of writing, with the rest of its checks still running:
             note: 3727 registers of the RTL have no partner: u_write.data_q[192], ...
 
 Placement, grid, size, structure, macros, equiv (the routed netlist against the synthesized one), crossings,
-parasitics, corners, LVS, routing, clocks, exceptions, constraints, SDC, power and IR passed. The rtl check's
+parasitics, corners, LVS, routing, clocks, exceptions, constraints, SDC, power, IR and DRC passed. The baseline's
+figures from `flow/scripts/bars.py` on that report:
+
+| figure | base, committed seed |
+|---|---:|
+| area (um2) | 3,922.8 |
+| router violations | 0 |
+| func setup SS, worst (total) (ps) | -28.8 (-252.0) |
+| func hold SS / FF (ps) | 33.1 / 8.8 |
+| shift hold SS / FF, scan inputs included (ps) | 33.1 / 8.8 |
+| shift setup SS, chains' own endpoints (ps) | 1,704.9 |
+ The rtl check's
 register matching pairs almost none of the slice's registers with the RTL's, although the names in the netlist
 are those of synthesis (`u_write.data_q_reg[192]`); the cause is not found, and the same check passed on a
 floorplan database in an earlier preview. It is a listed miss.
