@@ -8,10 +8,10 @@ all: test
 
 include flow/flow.mk
 include flow/checks.mk
-include flow/drc.mk
 include flow/release.mk
 include flow/l2/block.mk
 include flow/cpu/drop.mk
+include flow/drc.mk
 include tb/cpu/bench.mk
 include model/l2/model.mk
 include tb/l2/bench.mk

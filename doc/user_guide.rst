@@ -785,7 +785,9 @@ is that branch's results folder), and the lines after it stay as they are:
 
 The CPU and mini flows take the restitch from the make variable ``NDFT_STITCH_COMMAND``, which replaces the word
 ``stitch`` of the stitch stage (``NDFT_STITCH_COMMAND='restitch --scandef ... --stil ...'``).
-``tests/cases/drop/mini/drop.mk`` runs the mini block's branch before and after a drop in this way.
+``tests/cases/drop/mini/drop.mk`` runs the mini block's drop in this way, from the chains of the mini block's branch
+kept in ``tests/cases/drop/mini/previous``, and the CPU core's drop (``flow/cpu/drop.mk``) restitches from the
+release 1.0 chains in ``flow/cpu/release-1.0``.
 
 The stitch fails with NDFT-109 if ``$R`` does not exist yet, because ``$R/../place`` cannot be resolved. Without
 ``do-5_route.sdc`` the final stage stops, since it reads ``5_route.sdc``.

@@ -16,13 +16,6 @@ RELEASE_SIGNOFF_cpu := signoff/cpu.toml -D config=full
 RELEASE_SIGNOFF_l2 := signoff/l2.toml -D config=full
 RELEASE_SIGNOFF_cpu-drop := signoff/cpu.toml -D config=drop
 
-# The drop's tool branches restitch from the core's files before the drop, by default those of the cpu block's
-# tool branch, which is then built first. flow/cpu/drop.mk is read after this file, so only a CPU_DROP_PREVIOUS
-# from the command line or the environment is seen here.
-ifeq ($(origin CPU_DROP_PREVIOUS),undefined)
-RELEASE_NEEDS_cpu-drop := $(RELEASE_ROOT)/cpu/branch-ndft.done
-endif
-
 # the drop's tables add the restitch's own figures, and fail on a missing or unread report
 RELEASE_EXTRA_cpu-drop = echo "\#\# restitch of each tool branch"; echo; \
 	$(FLOW_PYTHON) flow/scripts/restitch_table.py --previous $(CPU_DROP_PREVIOUS) \
@@ -52,7 +45,7 @@ $(RELEASE_ROOT)/$(1)/branch-$(2).done: $(RELEASE_ROOT)/$(1)/placed.done
 endef
 
 define release_ndft
-$(RELEASE_ROOT)/$(1)/branch-$(2).done: $(RELEASE_ROOT)/$(1)/placed.done $(RELEASE_NEEDS_$(1))
+$(RELEASE_ROOT)/$(1)/branch-$(2).done: $(RELEASE_ROOT)/$(1)/placed.done
 	$$(MAKE) $(1)-$(2)-run
 	$$(MAKE) $(1)-$(2)-checks
 	@mkdir -p $(RELEASE_ROOT)/$(1) && touch $$@

@@ -1,6 +1,6 @@
 # the CPU core after a netlist drop that adds a third data-cache way: the baseline is the stock stitcher on the
-# new netlist, and the tool's branch restitches from the SCANDEF and STIL of the core before the drop, by
-# default the tool branch of this checkout (CPU_DROP_PREVIOUS names another folder of scan.def and scan.stil)
+# new netlist, and the tool's branch restitches from the SCANDEF and STIL released with the core before the
+# drop (CPU_DROP_PREVIOUS names another folder of scan.def and scan.stil)
 
 FLOW_CONFIG_cpu-drop := $(FLOW_ROOT)/flow/cpu/config.mk
 FLOW_WORK_cpu-drop := $(FLOW_BUILD)/cpu/drop
@@ -8,7 +8,7 @@ FLOW_DESIGN_cpu-drop := cpu_core
 FLOW_SETTINGS_cpu-drop := CPU_CONFIG=full CPU_DROP=dc3
 FLOW_BLOCK_SDC_cpu-drop := $(FLOW_ROOT)/flow/cpu/cpu_core.sdc
 
-CPU_DROP_PREVIOUS ?= $(call flow_results,cpu,ndft)/reorder
+CPU_DROP_PREVIOUS ?= $(FLOW_ROOT)/flow/cpu/release-1.0
 
 $(foreach variant,$(NDFT_VARIANTS),$(eval FLOW_BLOCK_VARIANT_SETTINGS_cpu-drop_$(variant) := \
 	FLOW_SDC=$(FLOW_ROOT)/flow/scripts/ndft_flow.sdc NDFT_BLOCK_SDC=$(FLOW_BLOCK_SDC_cpu-drop) \

@@ -23,7 +23,7 @@ def fail(message):
     raise SystemExit(f"restitch_table: {message}")
 
 
-def counts(path, section):
+def counts(path, section, flops_to_chain):
     figures = {}
     for key, _ in ROWS:
         value = section.get(key)
@@ -34,11 +34,26 @@ def counts(path, section):
             fail(f"{path}: the restitch section has no count {key}")
         figures[key] = value
 
-    # the share is rounded to four places by the tool
     if figures["kept_in_order"] > figures["kept"] or figures["runs_split"] > figures["runs"] \
             or figures["flops_moved"] > figures["kept"]:
         fail(f"{path}: the figures do not add up: {figures}")
-    if figures["kept"] and abs(figures["kept_in_order_share"] - figures["kept_in_order"] / figures["kept"]) > 1e-4:
+
+    # every previous flop is kept, regrouped or removed, and the flops to chain are kept, regrouped or new
+    previous = section.get("previous")
+    listed = previous.get("flops") if isinstance(previous, dict) else None
+    if isinstance(listed, bool) or not isinstance(listed, int):
+        fail(f"{path}: the restitch section does not count the previous flops")
+    if figures["kept"] + figures["regrouped"] + figures["removed"] != listed:
+        fail(f"{path}: the figures do not add up: {figures['kept']} kept, {figures['regrouped']} regrouped and "
+             f"{figures['removed']} removed are not the {listed} previous flops")
+    if isinstance(flops_to_chain, bool) or not isinstance(flops_to_chain, int):
+        fail(f"{path}: the summary has no N")
+    if figures["kept"] + figures["regrouped"] + figures["new"] != flops_to_chain:
+        fail(f"{path}: the figures do not add up: {figures['kept']} kept, {figures['regrouped']} regrouped and "
+             f"{figures['new']} new are not the {flops_to_chain} flops to chain")
+
+    # the tool rounds the share to four places
+    if figures["kept"] and figures["kept_in_order_share"] != round(figures["kept_in_order"] / figures["kept"], 4):
         fail(f"{path}: kept_in_order_share {figures['kept_in_order_share']} is not "
              f"{figures['kept_in_order']} / {figures['kept']}")
     return figures
@@ -68,7 +83,7 @@ def read(path, previous):
             expected = os.path.abspath(previous / name)
             if files.get(key) != expected:
                 fail(f"{path}: the restitch read {files.get(key)}, not {expected}")
-    return counts(path, section)
+    return counts(path, section, summary.get("N"))
 
 
 def main():
@@ -81,7 +96,7 @@ def main():
     names, table = [], {}
     for entry in arguments.reports:
         name, _, path = entry.partition("=")
-        if not path:
+        if not name or not path:
             fail(f"give NAME=REPORT, not {entry}")
         names.append(name)
         table[name] = read(Path(path), arguments.previous)

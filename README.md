@@ -57,8 +57,9 @@ failing unless every one is caught), the reduced CPU core through synthesis, the
 false-path proof, CTS, the clock-tree pass, routing and the post-route ECO, followed by the chain trace, the proof
 on the routed netlist, the shift simulation and the replay of every pass (`make ci-reduced`), and a netlist drop
 of the mini block (`make ci-restitch`, in `build/ci-restitch/`). The drop (`tests/cases/drop/mini/`) is
-restitched from the reorder files of the mini block's tool branch, both branches are routed and get the same
-checks, and the run fails unless the restitch report shows kept flops on their old chains in order. `.ci/run`
+restitched from the mini block's chains before the drop, kept in `tests/cases/drop/mini/previous` as generated
+files, taken through the whole tool branch and its checks, and the run fails unless the restitch report shows kept
+flops on their old chains in order. `.ci/run`
 installs what it needs and calls it. `make test-clocktree-openroad` builds the mini block to CTS and runs the
 fix-hold test that needs OpenROAD (about 4.5 minutes, outside CI).
 
@@ -73,8 +74,9 @@ Full-size runs are one target each, outside CI:
 | `make cpu-ndft-seeds` | the tool's branch on the same two seeds |
 | `make cpu-release` | the release set from an empty build folder: both branches on all three seeds, the tool's checks, signoff's timing, layout, logic and decks groups, and the bar tables (`build/release/cpu/tables.md`) |
 | `make l2-release` | the same set on the L2 slice (`build/release/l2/`) |
-| `make cpu-drop-release` | the same set on the core after the netlist drop that adds a third data-cache way (`build/release/cpu-drop/`). Its tool branches restitch from the files of the core's tool branch, which is built first, and its tables add each restitch's stability figures |
+| `make cpu-drop-release` | the same set on the core after the netlist drop that adds a third data-cache way (`build/release/cpu-drop/`). Its tool branches restitch from the release 1.0 chains (`flow/cpu/release-1.0`), and its tables add each restitch's stability figures |
 | `make release` | the three release sets in turn, the core first |
+| `make cpu-drc`, `make l2-drc`, `make cpu-drop-drc` | the flow's KLayout deck on the whole die of every variant of a block (`make l2-drc-base` for one), its markers mapped to cells and nets, and the comparison of each tool branch with the baseline of its seed (`build/<block>/.../drc/compare.md`) |
 
 The L2 slice and the core after the drop have the same branch targets, named `l2-...` and `cpu-drop-...`
 (`make l2-ndft-run`, for example).
