@@ -108,3 +108,34 @@ placement took 4.9 against 2.3. The fault copies placed the same core in 2.2 min
 flow's placement on 15 threads was held back by the machine's load. This run cannot separate the faults' share
 of that from the load of the other work. The ECO now also repairs functional hold (since 38b23f6). The per-row
 times and outcomes are in `runs/faults.md`.
+
+## CI at commit 16cb56c, and the mini drop cut down
+
+The CI run of commit 16cb56c, the first with the mini block's netlist drop in `make ci` (`make ci-restitch`),
+passed in 3,084 s (51 minutes), on a machine with no other work. At that commit the mini drop built and routed
+the mini block's own tool branch first, to restitch from its reorder files, and then took the drop through the
+whole branch, so two routed mini branches, each with its ECO and 12 checks, ran one after the other beside the
+reduced core.
+
+From commit 65284eb the drop restitches from the mini block's chains kept in `tests/cases/drop/mini/previous`
+(generated files, made by the stages that `make mini-drop-previous` runs), so the mini block's own branch is no
+longer built in CI. The restitch gives the figures of the earlier drop record (141 kept, 140 in order, 1 moved,
+1 run split, 3 latches). `make ci-restitch` alone, with `FLOW_CORES=4` on a machine loaded to 36 to 49 by
+full-size runs, passed in 49 minutes 54 seconds, with 2.2 GB at most.
+
+| step of the drop | time under that load |
+|---|---:|
+| synth | 1.6 min |
+| floorplan | 3.2 min |
+| place | 6.9 min |
+| ndft restitch | 0.4 min |
+| cts | 1.7 min |
+| ndft reorder / fix-hold | 1.2 / 1.8 min |
+| grt | 2.0 min |
+| route | 13.2 min |
+| ndft fix-hold --eco (1 shift cell, one routed round) | 13.9 min |
+| final | 2.0 min |
+| checks (12 passed) and restitch figures | about 2 min |
+
+The route and the ECO's routed round are over half of it, as on the reduced core. `make ci` at 65284eb has not
+been timed on a quiet machine.
