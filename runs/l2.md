@@ -97,8 +97,80 @@ register matching pairs almost none of the slice's registers with the RTL's, alt
 are those of synthesis (`u_write.data_q_reg[192]`); the cause is not found, and the same check passed on a
 floorplan database in an earlier preview. It is a listed miss.
 
+## Tool branch, committed seed
+
+The tool's branch of the committed seed (`make l2-ndft-run`, tool of commit 2523b7b, unchanged up to 65284eb) was
+restarted from its routed database and finished its post-route ECO and final stage. The ECO took three rounds,
+two of them routed: the first placed 49 shift and 7 functional hold cells, the second one functional hold cell,
+and the third found nothing to fix. Each routed round is a whole detailed route of the block (65 minutes for
+the first under a load of about 40).
+
+| stage | wall (min) | peak (GB) | cells | area (um2) | setup (ps) | hold (ps) | other |
+|---|---:|---:|---:|---:|---:|---:|---|
+| stitch | 1.0 | 0.78 | | | | | 8 chains, 3,842 flops, longest 481 |
+| cts | 21.7 | 1.17 | 28,884 | 3,759.7 | -1.1 | 15.2 | |
+| reorder | 6.4 | 1.44 | | | | | scan wire estimate 6,767 um |
+| fixhold | 7.6 | 1.46 | | | | | 238 delay cells, 17.41 um2, 0 shift paths failing |
+| grt | 47.5 | 1.50 | 29,168 | 3,783.3 | -8.8 | 15.1 | |
+| route | 83.1 | 9.45 | | | | | 0 DRC, 143,658 um wire |
+| eco | 121.7 | 9.97 | | | | | 57 delay cells, 4.04 um2, 0 shift paths failing |
+| final | 7.1 | 1.76 | 29,225 | 3,787.3 | -5.6 | 14.4 | setup slow -5.6, hold slow 39.1, setup fast 258.3, hold fast 15.0 |
+
+The tool's checks (`make l2-ndft-checks`: netlist, trace, false-path proof, shift simulation, replay of each pass
+and its comparison) passed, 12 of 12. signoff on the branch ends
+
+    SIGNOFF FAIL l2-full-ndft (not signed off): 20 passed; failed: slack
+
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.005621 ns (at least 0), u_lookup.drain_index_reg[0]/QN to
+            u_fill.data_q_reg[86]/D; 23 of 7983 endpoints miss, by 0.05766 ns in all
+
+so electrical (no pin over the slew limit, against 42 on the baseline), rtl, equiv, LVS and DRC pass. The rtl
+check passes here with the same flop names that fail it on the baseline; see below.
+
+Figures from `flow/scripts/bars.py` on the two signoff runs (scan inputs and the lockup latch's input left out of
+the functional figures, as in the release tables; shift figures with them):
+
+| figure | base | ndft |
+|---|---:|---:|
+| area (um2) | 3,922.8 | 3,755.2 |
+| router violations | 0 | 0 |
+| func setup SS, worst (total) (ps) | -28.8 (-252.0) | -5.6 (-57.7) |
+| func hold SS / FF (ps) | 39.3 / 10.5 | 39.1 / 15.0 |
+| func setup FF (ps) | 215.5 | 258.0 |
+| shift hold SS / FF, scan inputs included (ps) | 33.1 / 8.8 | 15.9 / 9.5 |
+| shift hold total negative (ps) | 0.0 | 0.0 |
+| shift setup SS, chains' own endpoints (ps) | 1,704.9 | 1,815.2 |
+| longest chain (L = 481) | 483 | 481 |
+| lockup latches | 0 | 1 |
+
+On this seed the tool's branch is 4.3% smaller than the baseline and better in functional setup and hold. The
+baseline's repair after CTS added about 2,300 more cells than the tool branch's (31,171 against 28,884 after
+CTS), on the stock stitcher's longer scan nets. The rerun noise needs the baselines of seeds 2 and 3.
+
+## Why the rtl check fails on the baseline
+
+The flow renames every flop after its register with `_reg` before the bit index (`u_lookup.age_q_reg[0]`,
+`flow/scripts/rename_flops.tcl`). signoff pairs a register with the RTL's by name only when `_reg` ends the name,
+so only single-bit registers and a few named by an output port pair by name, and the other 3,836 are left to its
+matching by behaviour. On the baseline that matching fails from one register that synthesis recoded without a
+reset (`u_memory_port.read_sent_index`, three binary bits in the RTL, eight one-hot flops in the netlist) and the
+MSHR state that reads it, and the difference then spreads to 7,460 unpaired register bits. On the tool's branch
+and on the synthesized netlist the same matching happens to succeed. With the flops renamed in memory to
+`age_q[0]_reg`, the check on the baseline's routed netlist passed, 6 of 6, with all 3,844 registers paired by name,
+and the L2 synthesis with that naming (`FLOP_NAMES = bit_reg`) passes it too. The CPU core keeps `_reg[i]`,
+since its restitch matches the release 1.0 chains by flop name.
+
+## Runs lost
+
+Two full-size processes were killed by the kernel for memory at 02:17 and 02:37, with nine flow jobs running: the
+release 1.0 core's ECO on seed 3 (12.7 GB, after 92 minutes) and the drop baseline's detailed route (10.6 GB).
+Three drop branches and the L2 tool branch of seed 3 were then stopped to leave room for the routes and ECOs of
+the branches nearest to finishing, and the memory watch now holds a detailed route back by hand until another
+ends.
+
 ## Not finished
 
-The tool's branches on the committed seed and on seed 2 were started after the freeze record. Seed 1 was in
-detailed routing when this record was written, and seed 2 was stopped in detailed routing with the baselines of
-seeds 2 and 3. No bar on the L2 slice has a figure yet.
+The baseline of seed 3 was in detailed routing when this section was written. The baseline of seed 2 and the tool
+branches of seeds 2 and 3 were stopped (seed 2's tool branch after global routing, seed 3's in its clock-tree
+pass) and have no final figures.
