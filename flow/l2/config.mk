@@ -22,6 +22,9 @@ endif
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# flops named count_q[3]_reg, so that signoff pairs each one with its RTL register by name
+export FLOP_NAMES = bit_reg
+
 # floorplan: two ways in a column on each side, each tag array above its data array, pins towards the logic
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/scripts/place_srams.tcl
 export SRAM_GAP = 2
@@ -38,5 +41,5 @@ export SRAM_COLUMNS = {left u_lookup.g_way[0].u_data u_lookup.g_way[0].u_tag \
 endif
 
 # scan: the reset synchronizer has no scan twin, the spare register stays as it is
-export DONT_TOUCH_FLOPS = u_spare.spare_q_reg*
+export DONT_TOUCH_FLOPS = u_spare.spare_q*_reg
 export SCAN_CHAINS = 8

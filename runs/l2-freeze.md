@@ -51,3 +51,22 @@ The hashes are the first 16 hex digits of each file's sha256 at that commit (`gi
 | `e02f8b228903a6eb` | `rtl/cpu/reset_sync.sv` |
 | `5b3ccac5f51302d6` | `rtl/models/fakeram7_256x32.v` |
 | `e9312a3344d1e5be` | `rtl/models/fakeram7_64x21.v` |
+
+## Second version: flop names
+
+The flow's flop names were changed for the L2 slice after the runs above, and before any tool run on the new
+version. Synthesis now names a flop of a vector register `age_q[0]_reg` instead of `age_q_reg[0]`
+(`FLOP_NAMES = bit_reg` in `flow/l2/config.mk`), because signoff's rtl check pairs a register with the RTL's by
+name only when `_reg` ends the name, and on the first baseline its matching by behaviour failed (`runs/l2.md`).
+The dont-touch pattern of the spare register follows the new names. The logic is unchanged: the L2 synthesis with
+the new names renamed the same 3,848 flops, swapped the same 3,842 to scan flops and kept the same 4 dont-touch
+spares. The CPU core and the mini block keep their names, since their netlist drops are restitched from chains
+that name the flops the old way.
+
+This is a new version of the test block, so its baseline is run again. The figures of `runs/l2.md` come from the
+first version. The changed files, with the other hashes of the table above unchanged:
+
+| sha256 (first 16) | file |
+|---|---|
+| `a52d6e4162175147` | `flow/l2/config.mk` |
+| `feb67c5b62127272` | `flow/scripts/rename_flops.tcl` |
