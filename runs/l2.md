@@ -148,6 +148,29 @@ On this seed the tool's branch is 4.3% smaller than the baseline and better in f
 baseline's repair after CTS added about 2,300 more cells than the tool branch's (31,171 against 28,884 after
 CTS), on the stock stitcher's longer scan nets. The rerun noise needs the baselines of seeds 2 and 3.
 
+## Baseline of seed 3, and the noise
+
+The baseline of placement seed 3 finished (`make l2-base-seed3`, flow of commit a31a0e8): routed with 0
+violations, final setup -13.7 ps at the slow corner. signoff on it fails slack alone (6 endpoints, -13.7 ps); its
+rtl and electrical checks pass. With the baselines of seeds 1 and 3 as the rerun noise (the spread over two
+seeds, since seed 2's baseline was stopped), from `flow/scripts/bars.py`:
+
+| figure | base | base-seed3 | ndft | noise |
+|---|---:|---:|---:|---:|
+| area (um2) | 3,922.8 | 3,937.7 | 3,755.2 | 15.0 |
+| func setup SS, worst (total) (ps) | -28.8 (-252.0) | -13.7 (-32.8) | -5.6 (-57.7) | 15.2 (219.2) |
+| func hold SS / FF, scan inputs left out (ps) | 39.3 / 10.5 | 38.6 / 12.5 | 39.1 / 15.0 | 0.6 / 2.0 |
+| func setup FF (ps) | 215.5 | 254.0 | 258.0 | 38.5 |
+| shift hold SS / FF, scan inputs included (ps) | 33.1 / 8.8 | 35.5 / 11.8 | 15.9 / 9.5 | 2.4 / 3.0 |
+| shift hold total negative (ps) | 0.0 | 0.0 | 0.0 | 0.0 |
+| shift setup SS, chains' own endpoints (ps) | 1,704.9 | 1,732.6 | 1,815.2 | 27.7 |
+
+The tool's branch of seed 1 is inside or better than the baselines on every functional figure, and its area is
+4.3% below the smaller baseline. Shift hold at SS is 15.9 ps on the tool branch against 33.1 and 35.5 on the
+baselines: the tool's repair works to its 10 ps margin at the fast corner, and the stock chains are not repaired
+for shift hold at all. Only one tool seed has figures, so the bars on the L2 slice are not yet shown on three
+seeds.
+
 ## Why the rtl check fails on the baseline
 
 The flow renames every flop after its register with `_reg` before the bit index (`u_lookup.age_q_reg[0]`,
@@ -171,6 +194,6 @@ ends.
 
 ## Not finished
 
-The baseline of seed 3 was in detailed routing when this section was written. The baseline of seed 2 and the tool
-branches of seeds 2 and 3 were stopped (seed 2's tool branch after global routing, seed 3's in its clock-tree
-pass) and have no final figures.
+The baseline of seed 2 and the tool branches of seeds 2 and 3 were stopped (seed 2's tool branch after global
+routing, seed 3's in its clock-tree pass) and have no final figures. The flow's flop names for the slice changed
+after these runs (second version of the freeze record), so the next figures come from a new baseline.
