@@ -48,10 +48,45 @@ The ORDERED runs keep 3,781 hops of the old order on a new placement, so the dro
 of the release 1.0 core, and fix-hold repairs three times as many scan inputs. Whether this costs functional
 setup (each hop loads a functional output net) or area against the baseline is not known yet.
 
+## Baseline, committed seed
+
+The stock stitcher's branch of the drop on the committed seed (`make cpu-drop-base`, flow of commit a31a0e8)
+finished. Its first detailed route was killed by the kernel for memory at 02:37, with nine flow jobs running,
+and was run again with fewer beside it. The placement picture is `runs/cpu-drop-placement.png` (SRAMs dark,
+flops blue).
+
+| stage | wall (min) | peak (GB) | cells | area (um2) | setup (ps) | hold (ps) | other |
+|---|---:|---:|---:|---:|---:|---:|---|
+| place | 17.4 | 1.45 | 50,198 | 5,605.5 | -52.6 | | |
+| stitch | 1.0 | 1.19 | | | | | 16 chains, 4,167 flops, longest 271 |
+| cts | 160.2 | 2.46 | 48,195 | 5,724.8 | -2.3 | 14.9 | |
+| grt | 85.0 | 2.96 | 48,367 | 5,741.4 | -5.7 | 15.0 | |
+| route | 98.6 | 13.43 | | | | | 0 DRC, 237,881 um wire |
+| final | 11.6 | 3.41 | 48,367 | 5,741.4 | -5.4 | | setup slow -5.4, hold slow 33.5, setup fast 273.5, hold fast 5.4 |
+
+signoff (`signoff run signoff/cpu.toml -D config=drop -D variant=base --only timing,layout,logic,decks`) ends
+
+    SIGNOFF FAIL cpu-drop-base (not signed off): 20 passed; failed: slack
+
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.005375 ns (at least 0), u_biu.kind_read_q_reg[0]/QN to
+            u_dcache.g_lru.u_lru.age_q_reg[370]/D; 5 of 8878 endpoints miss, by 0.02066 ns in all
+
+so rtl, equiv, electrical, LVS and DRC pass. Its figures from `flow/scripts/bars.py`: area 5,678.0 um2, 0 router
+violations, functional setup -5.4 ps (total -20.7) at SS and 272.5 ps at FF, functional hold 33.5 ps at SS and
+5.4 ps at FF, shift setup on the chains' own endpoints 1,684.2 ps at SS.
+
+## Tool branch, committed seed
+
+The tool's branch (restitch, CTS, clock-tree pass, routing) routed with 0 violations and 263,522 um of wire,
+10.8% more than the baseline's 237,881 um, close to the 30 mm that the kept order adds to the scan wire
+estimate. Its
+post-route ECO placed 104 delay cells in the first round (92 shift, 12 functional) and was still routing that
+round when this section was written.
+
 ## Not finished
 
-The drop's baseline (stock stitcher) and the tool's branch on the committed seed were running when this record was
-written: the baseline in global routing, after 2 h 30 min of the flow's repair after CTS, which started at -125 ps
-(`u_fetch.u_icache.g_way[3].u_data/ce_in`, beside the new arrays), and the tool's branch in detailed routing. Seeds 2
-and 3 were placed but not started. No bar on the drop has a figure yet. The first attempt at the drop's placement
-was lost to two makes placing the same variant at once, and was redone.
+The tool's branch of the committed seed was in its post-route ECO when this record was written, so the drop has
+no tool-branch figure after routing yet. The baselines and tool branches of seeds 2 and 3 were started and then
+stopped in CTS (seed 2's baseline after its hold repair) to leave memory for the branches nearest to finishing.
+The first attempt at the drop's placement was lost to two makes placing the same variant at once, and was redone.
