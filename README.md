@@ -6,7 +6,7 @@ repairs shift-mode hold with its own delay cells, and writes a SCANDEF, a STIL d
 list and a report. Decisions are made in Python (`ndft/`), and the database, the legalizer and the timer are
 reached through Tcl inside OpenROAD (`ndft/tcl/`). The first test block is a five-stage RV32IM CPU core with
 caches and an asynchronous bus interface (`rtl/cpu/`), taken through OpenROAD-flow-scripts on the asap7
-platform.
+platform. The second is an L2 cache slice with tag and data arrays on both clock edges (`rtl/l2/`).
 
 The specification is `doc/specification.rst`, with the CPU core in `doc/cpu_core.rst` and its testbench in
 `doc/testbench.rst`. `doc/design_review.rst` keeps the findings of the plan's reviews and what covers each.
@@ -93,12 +93,12 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | ndft stitch, replay, trace, simgen | built; run on both configurations | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft func-paths | built; proves every scan input of both configurations false in functional mode | `doc/specification.rst` |
 | ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; the reorder guards functional setup; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
-| ndft restitch (netlist drops) | built; runs end to end in `make ci` on a drop of the mini block (141 of 152 flops kept, 140 on their old chain in order, 1 moved, 12 checks on each branch); on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; that branch has not finished routing | `runs/restitch-mini.md`, `runs/cpu-drop.md` |
+| ndft restitch (netlist drops) | built; runs end to end in `make ci` on a drop of the mini block (141 of 152 flops kept, 140 on their old chain in order, 1 moved, 12 checks on each branch); on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; the drop's baseline on the committed seed is routed and signed off except slack (-5.4 ps); the tool branch routed with 10.8% more wire than the baseline and had not finished its ECO | `runs/restitch-mini.md`, `runs/cpu-drop.md` |
 | ndft fix-hold --eco --func-hold-margin | built; restores functional hold after routing to the flow's margin; full size, release run: worst functional hold at FF 3.1 to 14.6 ps (seed 1) and 13.3 to 14.7 ps (seed 3) | `runs/cpu-func-hold.md` |
-| unit tests | 1,697 pass (`pytest tests/unit`, without the OpenROAD fix-hold test of `make test-clocktree-openroad`, in a fresh clone at commit 35e1f58; 1,158 in the CI rehearsal at c9d4615) | `runs/ci.md` |
+| unit tests | 1,789 pass (`make test` at commit 65284eb, without the OpenROAD fix-hold test of `make test-clocktree-openroad`; 1,697 in a fresh clone at commit 35e1f58) | `runs/ci.md` |
 | planted faults | in `make ci`: F001, F002, F004 and F005 caught, F003 equivalent (rehearsal at c9d4615) | `runs/faults.md` |
 | user guide | written, and followed from a clean checkout on the mini block | `doc/user_guide.rst` |
-| L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; baseline and tool branch started, see known issue 21 | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md` |
+| L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; baselines of seeds 1 and 3 and the tool branch of seed 1 routed and signed off; on seed 1 the tool branch meets bars 1 to 4 against both baselines (below), seeds 2 and 3 of the tool are not run, see known issue 21 | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md` |
 
 ### Bars on the full-size core (release run at commit 6fdd7bc)
 
@@ -123,6 +123,23 @@ read with them. Noise is the spread over the run's three baselines.
 signoff failed electrical on the tool branches of seeds 1 and 3 and on the baselines of seeds 1 and 3, and slack
 on every baseline; seed 2's tool branch passed all 21 checks it ran (known issue 4).
 
+### Bars on the L2 slice (flow of commit a31a0e8, tool of commit 2523b7b)
+
+From `runs/l2.md`: the tool's branch of the committed seed against the baselines of seeds 1 and 3, whose spread is
+the noise. Slacks in ps from signoff at SS and FF with the 5% derate. Only one tool seed has figures, so these
+bars are not yet shown on three seeds.
+
+| bar | base seed 1 | base seed 3 | ndft seed 1 | noise | state on seed 1 |
+|---|---:|---:|---:|---:|---|
+| 1 longest chain (L = 481) | 483 | | 481 | | met |
+| 2 shift hold SS / FF, total negative | 33.1 / 8.8, 0 | 35.5 / 11.8, 0 | 15.9 / 9.5, 0 | | met |
+| 2 shift setup SS, chains' own endpoints | 1,704.9 | 1,732.6 | 1,815.2 | | met |
+| 3 func setup SS, worst (total) | -28.8 (-252.0) | -13.7 (-32.8) | -5.6 (-57.7) | 15.2 | met |
+| 3 func hold SS / FF | 39.3 / 10.5 | 38.6 / 12.5 | 39.1 / 15.0 | 0.6 / 2.0 | met |
+| 3 area (um2) | 3,922.8 | 3,937.7 | 3,755.2 | 15.0 | met (-4.3%) |
+| 3 router violations, signoff DRC | 0, pass | 0, pass | 0, pass | | met; whole-die DRC not finished |
+| 4 trace, proof, shift simulation, replays; signoff equiv | | | 12 of 12; pass | | met |
+
 ### Bars on the reduced core (commits e5143cd and d04c180)
 
 | bar | base (noise) | ndft | state |
@@ -140,10 +157,12 @@ on every baseline; seed 2's tool branch passed all 21 checks it ran (known issue
 Each item gives its reason. Missed targets, failing tests and parts not yet built are all listed here.
 
 1. The release run at commit 6fdd7bc finished on all three seeds, but tool changes after it have no full-size
-   figures; the README's bars come from that commit. The one tool change since, the scan-out buffer's placement
-   (commit 2523b7b), was being rerun on seed 3 of the release 1.0 core and had not finished routing at commit
-   time. Release 2 (the L2 slice and the core after the drop, each beside its baseline on three seeds, whole-die
-   DRC, `make release` from a clean checkout, `ndft --version` 2.0) has not been run; `ndft --version` is 1.0.
+   figures on all seeds; the README's core bars come from that commit. The one tool change since, the scan-out
+   buffer's placement (commit 2523b7b), was run again on seed 3 of the release 1.0 core, but that run's ECO was
+   killed by the kernel for memory after 92 minutes and its rerun had not finished at commit time. Release 2 has
+   not been run from a clean checkout: `make l2-release` and `make cpu-drop-release` take several hours each from
+   an empty build folder, more than was left beside the development runs, and `ndft --version` stays 1.0 until
+   that run.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
    did not touch. On seed 2, `value_q_reg[18]/SE` of a register-file flop loses its access point in every run;
    the ECO routes the named pin's net again after destroying its wires, at most three times, and in the release
@@ -163,25 +182,23 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    it with that element (commit 2523b7b, 15 tests from the specification, the mini block's branch passing its 12
    checks); its full-size rerun has no figures yet (item 1). The
    baselines also miss functional setup at SS on every seed (-6.6, -17.2 and -0.03 ps).
-5. CI time: with the planted faults in `make ci`, the last rehearsal of `.ci/run` in a fresh clone (commit
-   c9d4615) passed in 31 minutes 20 seconds on a machine loaded to about 28 on 15 cores by full-size runs; the
-   faults were done at 10.5 minutes and the reduced flow set the time (`runs/ci.md`). The rehearsal before the
-   faults joined took 19 minutes 41 seconds on a lightly loaded machine. A rehearsal on a quiet machine at the
-   current commit has not been run. The reduced core's detailed routing and the ECO's routed round are most of the
-   flow's time; each ECO round repeats the whole block's pin access. `make ci` now also runs the mini block's
-   netlist drop (`make ci-restitch`), which took 23 to 49 minutes alone on a machine loaded to 11 to 30 by other
-   runs; `make ci` with it has not been timed, so it may well exceed the twenty-minute aim.
+5. CI time: the CI run of commit 16cb56c passed in 51 minutes on a quiet machine, against the aim of twenty,
+   because the mini drop built and routed the mini block's own branch before the drop's. From commit 65284eb the
+   drop restitches from committed chains, so only the drop's branch is built; `make ci-restitch` alone then took
+   50 minutes under a load of 36 to 49, most of it in its detailed route and the ECO's routed round. `make ci`
+   at that commit has not been timed on a quiet machine (`runs/ci.md`). The reduced core's flow alone took about
+   20 minutes in earlier rehearsals, so CI is expected to stay above twenty minutes while both flows route.
 6. The full-size CPU core is smaller than its estimate: 41,313 cells after synthesis (38,696 without buffers and
    ties, signoff's count) against about 45,000. It was neither padded nor cut. The reduced configuration is now
    planned at 13,500 cells, derived from its parameters in `doc/cpu_core.rst`, and signoff's size check passes.
 7. `ndft restitch` on the CPU core's cache-way drop (`make cpu-drop-...`, `CPU_THIRD_DC_WAY`) kept all 3,781
    surviving flops on their old chain in their old order, with 386 new flops, none moved and no run split, but the
    drop was placed afresh, so the reorder, which leaves segments with ORDERED runs as they are, ends with 38,688
-   um of scan wire against 8,645 um on the release 1.0 core, and fix-hold adds 522 delay cells against 179
-   (`runs/cpu-drop.md`). The mini drop showed the same cost on a small scale (`runs/restitch-mini.md`). The drop's
-   baseline and tool branch had not finished routing at commit time, and its seeds 2 and 3 have not been run, so
-   the drop has no bar figures. After the drop, the baseline's repair after CTS took 2.5 hours from -125 ps next to
-   the new arrays.
+   um of scan wire against 8,645 um on the release 1.0 core, fix-hold adds 522 delay cells against 179, and the
+   routed tool branch has 10.8% more wire than the drop's baseline (`runs/cpu-drop.md`). The drop's baseline on
+   the committed seed is routed (-5.4 ps at SS, signoff fails slack alone); its tool branch had not finished its
+   post-route ECO at commit time, and seeds 2 and 3 were stopped in CTS for memory, so the drop has no bar
+   figures. After the drop, the baseline's repair after CTS took 2 h 40 min.
 8. The planted faults' sharing of the reduced flow's early stages rests on the flow's stamps naming every file a
    stage reads; no drawn row uses it yet (`tests/faults/README.md`).
 9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
@@ -215,13 +232,31 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
 20. The reduced core's functional hold at SS on the tool branch was 0.7 ps below its baseline, beyond 0.2 ps of
     noise, with 38.9 ps of slack (commit e5143cd, before the functional repair after routing existed).
 21. The L2 slice's flow runs at 1.9 ns instead of the planned 1.25 ns: its half-cycle paths into the falling-edge
-    data arrays and buffers missed by 351 ps at the first placement, since the way enable follows the whole lookup
-    decision (`runs/l2.md`). The baseline of the committed seed routed with 0 violations and -28.8 ps of setup at
-    SS; signoff fails its slack (25 endpoints), electrical (42 pins over the slew limit) and rtl checks. The rtl
-    check pairs almost none of the slice's registers with the RTL, for a cause not found. The baselines of seeds 2
-    and 3 and the tool's branch of seed 2 were stopped in detailed routing for machine time, and the tool's branch
-    of the committed seed had not finished at commit time, so the slice has no bar figures.
+   data arrays and buffers missed by 351 ps at the first placement, since the way enable follows the whole lookup
+   decision (`runs/l2.md`). On the committed seed the tool's branch meets bars 1 to 4 against the baselines of
+   seeds 1 and 3, and signoff fails only its slack (-5.6 ps, against -28.8 and -13.7 on the baselines). The
+   baseline of seed 2 and the tool branches of seeds 2 and 3 were stopped for memory and have no figures. The
+   baseline of seed 1 also fails signoff's rtl and electrical (42 pins over the slew limit) checks; the tool's
+   branch passes both. The rtl failure comes from the flop names (item 26); the slice's flow now names its flops
+   so that signoff pairs them by name, which is a second version of the test block (`runs/l2-freeze.md`), so
+   the slice's next figures need a new baseline.
 22. The reduced L2 configuration has no flow, and its bench catches 25 of 30 of signoff's mutants, below the 85%
     bar; five of the six survivors are in the replacement-age update and victim choice, probably in sets that the
     runs never fill (not shown).
-23. Whole-die DRC has not been run on either new block, which the second release asks for.
+23. Whole-die DRC on the new blocks has not finished. The flow's deck (`make l2-drc-base`, now with `make
+   l2-drc`, `make cpu-drop-drc` and `make cpu-drc` in `flow/drc.mk`) ran over four hours on the L2 baseline under
+   load without finishing, and on the L2 tool branch it was started late. signoff's sampled drc check passes on
+   every finished branch of both blocks.
+24. Memory: with nine full-size flow jobs on the 47 GB machine, the kernel killed the release 1.0 core's ECO on
+   seed 3 (12.7 GB) and the drop baseline's detailed route (10.6 GB); the drop's detailed routes peak near 14 GB.
+   The release targets run three branches of one block at a time (`RELEASE_JOBS`), which is safe for one block;
+   two blocks' release sets at once are not.
+25. Each routed round of the post-route ECO is a whole detailed route of the block: 65 minutes for the L2 slice's
+   first round under load, and a second routed round for one functional hold cell. This is most of the tool
+   branch's time after routing, in CI too.
+26. signoff's rtl check pairs a flop with its RTL register by name only when `_reg` ends the name, and the flow
+   names vector flops `age_q_reg[0]`, so most registers are paired by behaviour. That matching failed on the L2
+   baseline of seed 1 from one register that synthesis recoded one-hot without a reset, and passed on every other
+   routed branch so far. The L2 slice now uses `age_q[0]_reg`; the CPU core keeps the old names because its
+   netlist drops are restitched from chains that name its flops that way, so its rtl check still rests on that
+   matching.
