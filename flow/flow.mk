@@ -72,10 +72,12 @@ endef
 
 # $(call flow_stage,block,variant,stage,ORFS stage,upstream,seed,mode,stamp arguments,recipe)
 # The stamp is rewritten only when the stage's settings or input files change; the stage reruns when its
-# stamp or the stage before it is newer than its own mark.
+# stamp or the stage before it is newer than its own mark. Files in the work folder are the flow's own products
+# (synthesis writes clock_period.txt, which its settings name), so they are left to make's dates even when the
+# work folder lies outside the build folder.
 define flow_stage
 $(FLOW_WORK_$(1))/stamps/$(2)/$(3).sha: FLOW_FORCE
-	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py --out $$@ --stage $(4) --build $(FLOW_BUILD) $(8) -- \
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py --out $$@ --stage $(4) --build $(FLOW_BUILD) --build $(FLOW_WORK_$(1)) $(8) -- \
 	  $(call flow_orfs,$(1),$(2),$(6),$(7)) -f $(FLOW_ROOT)/flow/scripts/orfs_env.mk flow-env
 
 $(FLOW_WORK_$(1))/stamps/$(2)/$(3).done: $(FLOW_WORK_$(1))/stamps/$(2)/$(3).sha $(5)
