@@ -156,13 +156,13 @@ bars are not yet shown on three seeds.
 
 Each item gives its reason. Missed targets, failing tests and parts not yet built are all listed here.
 
-1. The release run at commit 6fdd7bc finished on all three seeds, but tool changes after it have no full-size
-   figures on all seeds; the README's core bars come from that commit. The one tool change since, the scan-out
-   buffer's placement (commit 2523b7b), was run again on seed 3 of the release 1.0 core, but that run's ECO was
-   killed by the kernel for memory after 92 minutes and its rerun had not finished at commit time. Release 2 has
-   not been run from a clean checkout: `make l2-release` and `make cpu-drop-release` take several hours each from
-   an empty build folder, more than was left beside the development runs, and `ndft --version` stays 1.0 until
-   that run.
+1. The release run at commit 6fdd7bc finished on all three seeds; the README's core bars come from that commit.
+   The one tool change since, the scan-out buffer's placement (commit 2523b7b), was run again on seed 3 of the
+   release 1.0 core only (`runs/cpu-sobuf.md`): no scan-out buffer is over the slew limit any more, one scan
+   input is over by 1.8 ps, and functional setup at SS moved from +2.8 to -12.0 ps, inside the 17.2 ps of rerun
+   noise. Seeds 1 and 2 were not rerun with it. Release 2 has not been run from a clean checkout: `make
+   l2-release` and `make cpu-drop-release` take several hours each from an empty build folder, more than was
+   left beside the development runs, and `ndft --version` stays 1.0 until that run.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
    did not touch. On seed 2, `value_q_reg[18]/SE` of a register-file flop loses its access point in every run;
    the ECO routes the named pin's net again after destroying its wires, at most three times, and in the release
@@ -180,7 +180,7 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    places the buffer beside its port at the die's lower left corner, 122 um from the chain's last flop, whose QN
    drives that wire alone. The stitch now places the buffer beside the chain's last element and the reorder moves
    it with that element (commit 2523b7b, 15 tests from the specification, the mini block's branch passing its 12
-   checks); its full-size rerun has no figures yet (item 1). The
+   checks); on seed 3's rerun no scan-out buffer is over the limit, and one scan input is, at 0.3218 ns (item 1). The
    baselines also miss functional setup at SS on every seed (-6.6, -17.2 and -0.03 ps).
 5. CI time: the CI run of commit 16cb56c passed in 51 minutes on a quiet machine, against the aim of twenty,
    because the mini drop built and routed the mini block's own branch before the drop's. From commit 65284eb the

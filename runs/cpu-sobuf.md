@@ -4,8 +4,8 @@ In the release 1.0 run, the tool's branch of placement seed 3 failed signoff's s
 `ndft_sobuf_10` (0.431 ns against 0.32 ns), because the stitch placed the buffer beside its port at the die's
 lower left corner, 122 um from the chain's last flop. From commit 2523b7b the stitch places the buffer beside the
 chain's last element and the reorder moves it with that element. The tool branch of seed 3 was run again with
-that tool (`make cpu-ndft-seed3-run`, flow of the release run, tool unchanged up to commit 65284eb) from the
-placed database of the committed flow. Its first post-route ECO was killed by the kernel for memory after 92
+that tool (`make cpu-ndft-seed3-run`, flow of the release run, tool unchanged up to commit 65284eb) from its placed
+database in the development build. Its first post-route ECO was killed by the kernel for memory after 92
 minutes and was run again; the ECO then placed 41 delay cells in two routed rounds. The tool's checks passed,
 12 of 12.
 
