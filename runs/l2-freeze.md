@@ -60,7 +60,9 @@ version. Synthesis now names a flop of a vector register `age_q[0]_reg` instead 
 name only when `_reg` ends the name, and on the first baseline its matching by behaviour failed (`runs/l2.md`).
 The dont-touch pattern of the spare register follows the new names. The logic is unchanged: the L2 synthesis with
 the new names renamed the same 3,848 flops, swapped the same 3,842 to scan flops and kept the same 4 dont-touch
-spares. The CPU core and the mini block keep their names, since their netlist drops are restitched from chains
+spares. On a committed-seed placement with the new names, the stock stitcher built its 8 chains (longest 483) and
+the tool's stitch gave 3,842 flops on 8 chains of at most 481, 1 lockup latch and 14 left off, as on the first
+version; neither was routed. The CPU core and the mini block keep their names, since their netlist drops are restitched from chains
 that name the flops the old way.
 
 This is a new version of the test block, so its baseline is run again. The figures of `runs/l2.md` come from the
