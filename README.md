@@ -243,9 +243,9 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
 22. The reduced L2 configuration has no flow, and its bench catches 25 of 30 of signoff's mutants, below the 85%
     bar; five of the six survivors are in the replacement-age update and victim choice, probably in sets that the
     runs never fill (not shown).
-23. Whole-die DRC on the new blocks has not finished. The flow's deck (`make l2-drc-base`, now with `make
-   l2-drc`, `make cpu-drop-drc` and `make cpu-drc` in `flow/drc.mk`) ran over four hours on the L2 baseline under
-   load without finishing, and on the L2 tool branch it was started late. signoff's sampled drc check passes on
+23. Whole-die DRC on the new blocks is not done. The flow's deck (`make l2-drc`, `make cpu-drop-drc` and `make
+   cpu-drc` in `flow/drc.mk`) finished on the L2 baseline of seed 1 in 4 h 51 min under load (25,739 markers,
+   `runs/l2.md`); on the L2 tool branch it was started late and had not finished, and it has not run on the drop. signoff's sampled drc check passes on
    every finished branch of both blocks.
 24. Memory: with nine full-size flow jobs on the 47 GB machine, the kernel killed the release 1.0 core's ECO on
    seed 3 (12.7 GB) and the drop baseline's detailed route (10.6 GB); the drop's detailed routes peak near 14 GB.

@@ -192,6 +192,15 @@ Three drop branches and the L2 tool branch of seed 3 were then stopped to leave 
 the branches nearest to finishing, and the memory watch now holds a detailed route back by hand until another
 ends.
 
+## Whole-die DRC
+
+The flow's KLayout deck ran on the whole die of the baseline of seed 1 (`make l2-drc-base`, flat, as in
+`runs/cpu-drc.md`) in 4 h 51 min under a load of 15 to 49, with 5.5 GB at most. It gives 25,739 markers in 14
+rules, the largest V4.M5.AUX.2 (10,710), M1.S.2 (5,532), LIG.S.4-5 (3,846, every one inside a scan flop, as on the
+CPU core) and V2.M3.AUX.2 (3,807); the per-rule table is `drc/base/markers.md` in the work folder. The same deck
+on the tool branch of seed 1 (`make l2-drc-ndft`) was started late and had not finished, so the tool's whole-die
+comparison is open.
+
 ## Not finished
 
 The baseline of seed 2 and the tool branches of seeds 2 and 3 were stopped (seed 2's tool branch after global
