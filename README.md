@@ -93,7 +93,7 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | ndft stitch, replay, trace, simgen | built; run on both configurations | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft func-paths | built; proves every scan input of both configurations false in functional mode | `doc/specification.rst` |
 | ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; the reorder guards functional setup; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
-| ndft restitch (netlist drops) | built; runs end to end in `make ci` on a drop of the mini block (141 of 152 flops kept, 140 on their old chain in order, 1 moved, 12 checks on each branch); on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; the drop's baseline on the committed seed is routed and signed off except slack (-5.4 ps); the tool branch routed with 10.8% more wire than the baseline and had not finished its ECO | `runs/restitch-mini.md`, `runs/cpu-drop.md` |
+| ndft restitch (netlist drops) | built; runs end to end in `make ci` on a drop of the mini block (141 of 152 flops kept, 140 on their old chain in order, 1 moved, 12 checks on each branch); on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; on the committed seed the drop's tool branch meets bars 1, 2 and 4 beside its baseline, 1.6% smaller, with functional setup -8.4 ps against -5.4 and a total beyond the noise, see known issue 7 | `runs/restitch-mini.md`, `runs/cpu-drop.md` |
 | ndft fix-hold --eco --func-hold-margin | built; restores functional hold after routing to the flow's margin; full size, release run: worst functional hold at FF 3.1 to 14.6 ps (seed 1) and 13.3 to 14.7 ps (seed 3) | `runs/cpu-func-hold.md` |
 | unit tests | 1,789 pass (`make test` at commit 65284eb, without the OpenROAD fix-hold test of `make test-clocktree-openroad`; 1,697 in a fresh clone at commit 35e1f58) | `runs/ci.md` |
 | planted faults | in `make ci`: F001, F002, F004 and F005 caught, F003 equivalent (rehearsal at c9d4615) | `runs/faults.md` |
@@ -194,11 +194,13 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
 7. `ndft restitch` on the CPU core's cache-way drop (`make cpu-drop-...`, `CPU_THIRD_DC_WAY`) kept all 3,781
    surviving flops on their old chain in their old order, with 386 new flops, none moved and no run split, but the
    drop was placed afresh, so the reorder, which leaves segments with ORDERED runs as they are, ends with 38,688
-   um of scan wire against 8,645 um on the release 1.0 core, fix-hold adds 522 delay cells against 179, and the
-   routed tool branch has 10.8% more wire than the drop's baseline (`runs/cpu-drop.md`). The drop's baseline on
-   the committed seed is routed (-5.4 ps at SS, signoff fails slack alone); its tool branch had not finished its
-   post-route ECO at commit time, and seeds 2 and 3 were stopped in CTS for memory, so the drop has no bar
-   figures. After the drop, the baseline's repair after CTS took 2 h 40 min.
+   um of scan wire against 8,645 um on the release 1.0 core, and the routed tool branch has 10.8% more wire than
+   the drop's baseline (`runs/cpu-drop.md`). On the committed seed the tool branch meets bars 1, 2 and 4 and is
+   1.6% smaller, but functional setup at SS is -8.4 ps (total -111.1) against -5.4 (-20.7) on the baseline, and
+   two scan inputs at the heads of kept runs are over the slew limit (0.352 and 0.342 ns). The drop has one
+   baseline, so its noise is not measured, and the total is beyond the release 1.0 core's noise of 56.4 ps, so
+   bar 3 is not shown as met on the drop. Seeds 2 and 3 were stopped in CTS for memory. After the drop, the
+   baseline's repair after CTS took 2 h 40 min.
 8. The planted faults' sharing of the reduced flow's early stages rests on the flow's stamps naming every file a
    stage reads; no drawn row uses it yet (`tests/faults/README.md`).
 9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch

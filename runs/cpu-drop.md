@@ -78,15 +78,46 @@ violations, functional setup -5.4 ps (total -20.7) at SS and 272.5 ps at FF, fun
 
 ## Tool branch, committed seed
 
-The tool's branch (restitch, CTS, clock-tree pass, routing) routed with 0 violations and 263,522 um of wire,
-10.8% more than the baseline's 237,881 um, close to the 30 mm that the kept order adds to the scan wire
-estimate. Its
-post-route ECO placed 104 delay cells in the first round (92 shift, 12 functional) and was still routing that
-round when this section was written.
+The tool's branch (restitch from the release 1.0 chains, CTS, clock-tree pass, routing, post-route ECO; tool of
+commit 2523b7b, unchanged up to 65284eb) routed with 0 violations and 263,522 um of wire, 10.8% more than the
+baseline's 237,881 um, close to the 30 mm that the kept order adds to the scan wire estimate. The ECO placed 109
+delay cells in three routed rounds (104, 4 and 1), and the tool's checks passed, 12 of 12. signoff ends
+
+    SIGNOFF FAIL cpu-drop-ndft (not signed off): 19 passed; failed: slack, electrical
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst u_biu.u_rsp_fifo.storage_q_reg[7][17]/SI 0.3516 ns
+            (at most 0.32), u_muldiv.low_q_reg[6]/SI 0.3418 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.008397 ns (at least 0), u_biu.kind_read_q_reg[0]/QN to
+            u_fetch.u_icache.g_lru.u_lru.age_q_reg[351]/D; 19 of 8880 endpoints miss, by 0.1111 ns in all
+
+Figures from `flow/scripts/bars.py` (functional figures without the scan inputs and the latch input; shift hold
+with them):
+
+| figure | base | ndft |
+|---|---:|---:|
+| area (um2) | 5,678.0 | 5,588.2 |
+| router violations | 0 | 0 |
+| func setup SS, worst (total) (ps) | -5.4 (-20.7) | -8.4 (-111.1) |
+| func hold SS / FF (ps) | 39.7 / 5.4 | 40.2 / 15.0 |
+| func setup FF (ps) | 272.5 | 271.0 |
+| shift hold SS / FF, total negative (ps) | 33.4 / 5.4, 0 | 25.3 / 9.5, 0 |
+| shift setup SS, chains' own endpoints (ps) | 1,684.2 | 1,608.6 |
+| longest chain (L = 261) | 271 | 261 |
+| lockup latches | 0 | 2 |
+| kept flops on their old chain in order | | 3,781 of 3,781 |
+
+Bars 1, 2 and 4 are met on this seed, and area is 1.6% below the baseline. Functional setup at SS is 3.0 ps
+worse in its worst endpoint and 90 ps worse in total (19 endpoints against 5). The drop has only this one
+baseline, so its own rerun noise is not measured; the release 1.0 core's three baselines spread by 17.2 ps in
+the worst slack and 56.4 ps in the total, and the total here is beyond that. Each of the two scan inputs over the
+slew limit is the first flop of a kept run (an ORDERED list of the restitch's SCANDEF), fed from wherever the run
+before it ends, a hop that the kept order fixes across a placement made afresh. Both costs follow
+from keeping the order, and neither is fixed in this run.
 
 ## Not finished
 
-The tool's branch of the committed seed was in its post-route ECO when this record was written, so the drop has
-no tool-branch figure after routing yet. The baselines and tool branches of seeds 2 and 3 were started and then
-stopped in CTS (seed 2's baseline after its hold repair) to leave memory for the branches nearest to finishing.
-The first attempt at the drop's placement was lost to two makes placing the same variant at once, and was redone.
+The baselines and tool branches of seeds 2 and 3 were started and then stopped in CTS (seed 2's baseline after its
+hold repair) to leave memory for the branches nearest to finishing, so the drop's bars rest on one seed. The first
+attempt at the drop's placement was lost to two makes placing the same variant at once, and was redone.
