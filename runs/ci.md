@@ -153,6 +153,13 @@ took 318 s. It ran four iterations over the whole die, and the routed nets' 38 v
 fourth. That is as long as routing the block afresh, so a routed ECO round costs a whole detailed route, in CI as
 at full size.
 
+The same probe was repeated on the routed database before fill cells were inserted (`5_2_route.odb`) and on the
+one after (`5_route_flow.odb`, which the ECO reads), 4 threads each, one multi-terminal net's wires destroyed.
+Both gave the same 38 violations (M1 and M2 metal spacing) during the 0th iteration, which visits every worker of
+the die, and both needed the fourth iteration to clear them; the run without fill took 431 s under a load of 50.
+The fill cells are not the cause, and `detailed_route` in this OpenROAD has no option that limits its iterations
+to the changed nets' regions.
+
 From commit 10d5427 `make ci-restitch` takes the drop through restitch, CTS and the tool's clock-tree pass
 (reorder and fix-hold) and checks it there (`make mini-drop-clocktree`, `ndft_checks.py --until clocktree`): the
 trace, the false-path proof and the shift simulation on fix-hold's netlist, and the replays of restitch, reorder
