@@ -718,9 +718,11 @@ N flops to chain.
    * - kept run
      - the kept flops of one previous segment, in their previous order
 
-A previous segment's group is the clock group that most of its chainable flops now have, and on a tie the group
-of the first of them. Groups are matched through their flops and never by the PARTITION name, so a renamed clock
-multiplexer does not break the chains.
+A previous segment's group is the clock group that most of its chainable flops now have. On a tie it is the
+group that the segment's PARTITION names, where that is one of the tied groups, and otherwise the group of the
+first of them. Apart from that tie, groups are matched through their flops and never by the PARTITION name, so a
+renamed clock multiplexer does not break the chains. A regrouped flop is reported with the segment's group as its
+old group and its own as its new one.
 
 The files are checked against each other and against the design before the database is touched. Each failure
 below stops the run with NDFT-105 and a message that names the file and the chain, flop or port. A file that
@@ -731,6 +733,10 @@ cannot be read or parsed gives NDFT-109.
   or the files hold another number of chains than ``set_chain_count``. A new chain count needs the stitch.
 * The STIL lacks a ``chain<c>`` of the SCANDEF or holds another chain, its ScanIn is not the START PIN of the
   chain's first segment, or its ScanOut is not the STOP PIN of the chain's last segment.
+* The first segment of ``chain<c>`` does not start at the c-th scan-in port of the design in natural order, which
+  is the port that the stitch gives chain c.
+* A ``ScanLength`` of the STIL is not the number of its chain's ScanCells, or a segment's ``MAXBITS`` in the
+  SCANDEF is not the number of its flops.
 * The ScanCells of ``chain<c>`` are not exactly the flops of its segments, segment after segment, a flop is
   listed twice, or an ORDERED list of the SCANDEF is not consecutive and in its order in the STIL.
 * A scan port of the previous files is not a scan-in or scan-out port of the design as the constraints match
@@ -739,6 +745,10 @@ cannot be read or parsed gives NDFT-109.
   another naming, and the stitch must be used.
 * The design already holds instances of the tool (named ``ndft_...``), so it is not the placed database of the
   new netlist.
+* The out-dir is the folder that holds the previous SCANDEF or STIL, reached by any path, symbolic links
+  included. Folders are compared by device and inode.
+
+The previous files are read and checked before any output of an earlier run is deleted from the out-dir.
 
 Planning
 --------
@@ -757,15 +767,19 @@ to the position nearer the scan-in port.
 2. Quotas. L = ceil(N / C) for the new N, and N - C (L - 1) chains get a quota of L flops and the others L - 1,
    as at placement. The quota L goes to the chains with the most kept flops, and on a tie to the lower chain
    number.
-3. Tails. A chain that holds more kept flops than its quota gives up exactly the excess, which is its last kept
-   flops in shift order. The tail is cut at segment boundaries into pieces of one group each, and the pieces are
-   placed in shift order, each as one block in its order. A piece goes into a segment of its own group on
+3. Tails. A chain that holds more kept flops than its quota gives up exactly the excess. Where one of its kept
+   runs holds exactly the excess and another chain below its quota has room for all of it in a segment of the
+   run's group, that run moves whole, and of several such runs the one nearest the scan-out port. Otherwise the
+   excess is the chain's last kept flops in shift order, its tail. The tail is cut at segment boundaries into pieces of one group each, and the pieces are
+   placed in shift order, each as one block in its order, and a whole run is placed as one piece. A piece goes into a segment of its own group on
    another chain below its quota. Among such chains, those with room for the whole piece are taken first, and
    the piece goes to the position of least cost among them. Where none has room for it, the chain with the most
    room takes the front of the piece and the rest is placed in the same way. Chains give up their tails in order
    of chain number.
-4. New flops. New flops are placed one at a time in the order of placement: F groups first, the groups by the
-   position of their centre on the Hilbert curve, and each group's flops along the curve. Each goes into a
+4. New flops. New flops are placed one at a time: F groups first, then within each edge the groups that the
+   fewest chains below their quota hold a segment of (counted once, before the first new flop), then the groups
+   by the position of their centre on the Hilbert curve, and each group's flops along the curve. A group held by
+   few chains goes first because those chains' room is the only room that takes it without a new segment. Each goes into a
    segment of its own group on a chain below its quota, at the position of least cost anywhere in the segment,
    between two flops of a kept run included. Every stretch of two or more new flops between two other elements
    is then ordered again as a path between them, by nearest neighbour and 2-opt as at placement, and the new
@@ -787,7 +801,8 @@ Three properties follow, and the run stops with NDFT-111 if the plan breaks one 
 * The flops of one kept run that lie on one chain are in their previous order, whichever chain that is. A kept
   flop that stays on its chain also keeps its order with respect to every other kept flop that stays there,
   unless step 1 had to sort the chain's segments.
-* A run is split only at a tail, and a piece lands only in a segment of its own group or in a new segment placed
+* A run is split only at a tail, which is cut only where no whole run of the chain holds exactly the excess
+  and fits a chain of its group, and a piece lands only in a segment of its own group or in a new segment placed
   by edge, so a falling-only piece never follows rising flops and no chain holds a rising-to-falling hop.
 
 In the new SCANDEF, each stretch of at least two flops of one segment that follow each other in one kept run, in
