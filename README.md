@@ -101,7 +101,7 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | unit tests | 1,793 pass in a fresh clone at commit 6733707 (CI rehearsal), without the OpenROAD fix-hold test of `make test-clocktree-openroad` | `runs/ci.md` |
 | planted faults | in `make ci`: F001, F002, F004 and F005 caught, F003 equivalent (rehearsal at c9d4615) | `runs/faults.md` |
 | user guide | written, and followed from a clean checkout on the mini block | `doc/user_guide.rst` |
-| L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; baselines of seeds 1 and 3 and the tool branch of seed 1 routed and signed off; on seed 1 the tool branch meets bars 1 to 4 against both baselines (below), seeds 2 and 3 of the tool are not run, see known issue 21 | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md` |
+| L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; release set run on three seeds from a clean clone: the tool branch meets bars 1 to 4 beside the baseline of each seed, whole-die DRC not finished (below, known issues 21 and 23) | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md`, `runs/release-2.0.md` |
 
 ### Bars on the full-size core (release run at commit 6fdd7bc)
 
@@ -126,22 +126,28 @@ read with them. Noise is the spread over the run's three baselines.
 signoff failed electrical on the tool branches of seeds 1 and 3 and on the baselines of seeds 1 and 3, and slack
 on every baseline; seed 2's tool branch passed all 21 checks it ran (known issue 4).
 
-### Bars on the L2 slice (flow of commit a31a0e8, tool of commit 2523b7b)
+### Bars on the L2 slice (release 2.0 run, clone of commit e45dcb7)
 
-From `runs/l2.md`: the tool's branch of the committed seed against the baselines of seeds 1 and 3, whose spread is
-the noise. Slacks in ps from signoff at SS and FF with the 5% derate. Only one tool seed has figures, so these
-bars are not yet shown on three seeds.
+From `runs/release-2.0.md`: `make l2-release` on a clean clone, the tool branch on each of three placement seeds
+beside the baseline of its seed. Slacks in ps from signoff at SS and FF with the 5% derate, from
+`flow/scripts/bars.py`. Functional figures leave out the scan inputs and the lockup latch's input; shift hold is
+read with them. Noise is the spread over the run's three baselines.
 
-| bar | base seed 1 | base seed 3 | ndft seed 1 | noise | state on seed 1 |
+| bar | base / ndft seed 1 | base / ndft seed 2 | base / ndft seed 3 | noise | state |
 |---|---:|---:|---:|---:|---|
-| 1 longest chain (L = 481) | 483 | | 481 | | met |
-| 2 shift hold SS / FF, total negative | 33.1 / 8.8, 0 | 35.5 / 11.8, 0 | 15.9 / 9.5, 0 | | met |
-| 2 shift setup SS, chains' own endpoints | 1,704.9 | 1,732.6 | 1,815.2 | | met |
-| 3 func setup SS, worst (total) | -28.8 (-252.0) | -13.7 (-32.8) | -5.6 (-57.7) | 15.2 | met |
-| 3 func hold SS / FF | 39.3 / 10.5 | 38.6 / 12.5 | 39.1 / 15.0 | 0.6 / 2.0 | met |
-| 3 area (um2) | 3,922.8 | 3,937.7 | 3,755.2 | 15.0 | met (-4.3%) |
-| 3 router violations, signoff DRC | 0, pass | 0, pass | 0, pass | | met; whole-die DRC not finished |
-| 4 trace, proof, shift simulation, replays; signoff equiv | | | 12 of 12; pass | | met |
+| 1 longest chain (L = 481) | 483 / 481 | 483 / 481 | 483 / 481 | | met |
+| 2 shift hold SS / FF | 33.1 / 8.8, 15.9 / 9.5 | 35.6 / 5.5, 20.3 / 9.5 | 35.5 / 11.8, 27.9 / 9.5 | 2.5 / 6.3 | met: no violation |
+| 2 shift setup SS, chains' own endpoints | 1,704.9 / 1,815.2 | 1,715.7 / 1,813.4 | 1,732.6 / 1,810.3 | 27.7 | met |
+| 3 func setup SS, worst (total) | -28.8 (-252.0) / -5.6 (-57.7) | 8.7 (0) / -2.0 (-2.0) | -13.7 (-32.8) / -2.3 (-6.9) | 37.6 | met |
+| 3 func hold FF | 10.5 / 15.0 | 5.5 / 15.6 | 12.5 / 14.9 | | met |
+| 3 area (um2) | 3,922.8 / 3,755.2 | 3,927.4 / 3,759.9 | 3,937.7 / 3,770.9 | 15.0 | met (-4.2 to -4.3%) |
+| 3 router violations | 0 / 0 | 0 / 0 | 0 / 0 | | met |
+| 3 DRC | signoff's drc passes | passes | passes | | whole-die deck not finished (known issue 23) |
+| 4 trace, proof, shift simulation, replays | 12 passed | 12 passed | 12 passed | | met |
+| 4 equivalence with scan off (signoff logic) | pass | pass | pass | | met |
+
+signoff fails slack only on every tool branch (-5.6, -2.0 and -2.3 ps). The baselines fail slack on seeds 1 and
+3, and the baseline of seed 1 also fails electrical (42 slew pins).
 
 ### Bars on the reduced core (commits e5143cd and d04c180)
 
@@ -163,14 +169,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    The one tool change since, the scan-out buffer's placement (commit 2523b7b), was run again on seed 3 of the
    release 1.0 core only (`runs/cpu-sobuf.md`): no scan-out buffer is over the slew limit any more, one scan
    input is over by 1.8 ps, and functional setup at SS moved from +2.8 to -12.0 ps, inside the 17.2 ps of rerun
-   noise. Seeds 1 and 2 were not rerun with it. Release 2 is not finished: `make l2-release` was started from a
-   clean clone of commit e45dcb7 (`ndft --version` 2.0) and reached the tool branches' post-route ECO on all three
-   seeds, with the baselines waiting to route; the drop's placements and its restitch on three seeds were built in
-   the same clone (`runs/release-2.0.md`). By 14:25 UTC the L2 tool branches of seeds 1 and 2 and the baseline of
-   seed 2 were signed off (rtl passes on all three with the new names): seed 1 repeats the first version's figures
-   to the picosecond (-5.6 ps), and on seed 2 the tool branch is 4.3% smaller with functional setup -2.0 ps
-   against +8.7 ps on its baseline, its noise not yet measured. The other L2 branches, the bar tables, the drop's
-   branches after the restitch and the release 1.0 core with the 2.0 tool have not run.
+   noise. Seeds 1 and 2 were not rerun with it. Release 2 is not finished. `make l2-release` ran on a clean clone of
+   commit e45dcb7 (`ndft --version` 2.0), resumed once from its stamps after a stop, and finished on all three
+   seeds with the bars above (`runs/release-2.0.md`). `make cpu-drop-release` is running in the same clone. The
+   release 1.0 core with the 2.0 tool has not run.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
    did not touch. On seed 2, `value_q_reg[18]/SE` of a register-file flop loses its access point in every run;
    the ECO routes the named pin's net again after destroying its wires, at most three times, and in the release
@@ -251,13 +253,12 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     noise, with 38.9 ps of slack (commit e5143cd, before the functional repair after routing existed).
 21. The L2 slice's flow runs at 1.9 ns instead of the planned 1.25 ns: its half-cycle paths into the falling-edge
    data arrays and buffers missed by 351 ps at the first placement, since the way enable follows the whole lookup
-   decision (`runs/l2.md`). On the committed seed the tool's branch meets bars 1 to 4 against the baselines of
-   seeds 1 and 3, and signoff fails only its slack (-5.6 ps, against -28.8 and -13.7 on the baselines). The
-   baseline of seed 2 and the tool branches of seeds 2 and 3 were stopped for memory and have no figures. The
-   baseline of seed 1 also fails signoff's rtl and electrical (42 pins over the slew limit) checks; the tool's
-   branch passes both. The rtl failure comes from the flop names (item 26); the slice's flow now names its flops
-   so that signoff pairs them by name, which is a second version of the test block (`runs/l2-freeze.md`), so
-   the slice's next figures need a new baseline.
+   decision (`runs/l2.md`). At 1.9 ns every branch of the release run is within 1.5% of the period at the
+   slow corner, and signoff fails slack on all three tool branches (-5.6, -2.0 and -2.3 ps) and on the baselines
+   of seeds 1 and 3 (-28.8 and -13.7 ps), whose spread of 37.6 ps is the noise. In the first version the baseline
+   of seed 1 failed signoff's rtl check from the flop names (item 26); the second version names its flops so that
+   signoff pairs them by name (`runs/l2-freeze.md`), and rtl passes on all six branches of the release run. The
+   baseline of seed 1 fails electrical (42 pins over the slew limit) in both versions.
 22. The reduced L2 configuration has no flow, and its bench catches 25 of 30 of signoff's mutants, below the 85%
     bar; five of the six survivors are in the replacement-age update and victim choice, probably in sets that the
     runs never fill (not shown).

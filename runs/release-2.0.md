@@ -1,6 +1,7 @@
 # Release 2.0 run
 
-Not finished. This record says what has run and what has not; the bars of release 2.0 are not yet shown.
+Not finished. The L2 slice's release set has finished on all three seeds and its bars are below; the drop's set is
+running, and its bars are not yet shown.
 
 ## Procedure
 
@@ -18,70 +19,59 @@ In the same clone, the drop's synthesis and its three placements were built (the
 `placed.done` step), and the restitch stage of its three tool branches was run with the release target's own
 arguments, beside the L2 set, so that `make cpu-drop-release` later starts from their stamps.
 
-## L2 slice: stages so far
+## L2 slice: the release set
 
-From `flow/scripts/stage_report.py` on the clone's build folder at 12:30 UTC, with six branches and a whole-die
-DRC on 15 cores (load 30 to 42); wall times include that load.
+The set was stopped before it finished, with the baseline of seed 1 routing, the baseline of seed 3 in signoff and
+the tool branch of seed 3 after its ECO. `make l2-release` was run again in the same clone at 15:38 UTC and resumed
+from the stamps: it routed the baseline of seed 1 again (78.0 minutes), finished the other two branches
+and wrote the tables at 17:14 (1 h 35 min of wall time for the resumed part). The tables are in
+`runs/release-2.0/l2-tables.md`. Every stage ran once to its end in this clone, and none was rerun for its result.
 
-| variant | stage | wall (min) | peak (GB) | cells | area (um2) | setup (ps) | hold (ps) | other |
-|---|---|---:|---:|---:|---:|---:|---:|---|
-| place | synth | 1.9 | 0.72 | 28,193 | 3,330.9 | | | |
-| place | floorplan | 2.8 | 0.86 | 28,198 | 3,331.1 | 51.5 | 14.9 | |
-| place | place | 7.6 | 1.23 | 32,204 | 3,784.3 | -117.4 | 16.4 | |
-| place-seed2 | place | 7.8 | 1.26 | 32,280 | 3,789.5 | -52.2 | 15.5 | |
-| place-seed3 | place | 7.5 | 1.26 | 32,306 | 3,794.4 | -93.2 | 16.3 | |
-| base | stitch / cts / grt | 1.0 / 76.0 / 78.1 | 1.84 | 31,273 | 3,954.9 | -25.6 | 15.0 | 8 chains, longest 483 |
-| base-seed2 | stitch / cts / grt | 0.9 / 78.8 / 72.9 | 1.74 | 31,319 | 3,959.5 | 0.7 | 14.8 | longest 483 |
-| base-seed3 | stitch / cts / grt | 1.0 / 73.9 / 76.9 | 1.74 | 31,390 | 3,969.8 | -5.3 | 15.0 | longest 483 |
-| ndft | cts / reorder / fixhold / grt | 20.4 / 6.4 / 5.8 / 53.5 | 1.49 | 29,168 | 3,783.3 | -8.8 | 15.1 | 238 delay cells, scan wire estimate 6,767 um |
-| ndft | route | 109.8 | 9.50 | | | | | 0 DRC, 143,658 um wire |
-| ndft-seed2 | cts / reorder / fixhold / grt | 18.5 / 6.9 / 5.6 / 41.9 | 1.50 | 29,235 | 3,788.3 | 0.4 | 15.4 | 231 delay cells, 6,806 um |
-| ndft-seed2 | route | 116.0 | 9.36 | | | | | 0 DRC, 141,653 um wire |
-| ndft-seed3 | cts / reorder / fixhold / grt | 24.1 / 5.3 / 8.6 / 58.6 | 1.57 | 29,289 | 3,797.7 | -12.1 | 16.0 | 229 delay cells, 6,786 um |
-| ndft-seed3 | route | 107.7 | 9.41 | | | | | 0 DRC, 141,595 um wire |
+The second version of the slice gives the first version's figures on seed 1 at every stage, cell for cell and to
+the picosecond after signoff (-28.8 ps and 3,922.8 um2 on the baseline, -5.6 ps, 57 ECO cells and 3,755.2 um2 on
+the tool branch, `runs/l2.md`), and seed 3's baseline repeats its first-version figures as well (-13.7 ps). The
+flop names change nothing that the placer, the repairs or the router read.
 
-Figures of a row with several stages (cells, area, slacks) are those after the last one named. The three tool
-branches were in their post-route ECO at the time, in its second round on seeds 1 and 2. The baselines had
-finished global routing and were waiting for a route slot, which the ECOs hold.
+Slacks in ps from signoff at SS and FF with the 5% derate, from `flow/scripts/bars.py`. Functional figures leave
+out the scan inputs and the lockup latch's input, and shift figures are read with them. Noise is the spread of the
+three baselines of this run.
 
-On the committed seed, the second version of the slice (the flop names of `runs/l2-freeze.md`) gives the first
-version's figures at every stage so far, cell for cell: 32,204 cells after placement, 31,273 cells and -25.6 ps
-after the baseline's global route, 238 delay cells and 143,658 um of routed wire on the tool branch (`runs/l2.md`).
-The names change nothing that the placer, the repairs or the router read.
+| bar | base / ndft seed 1 | base / ndft seed 2 | base / ndft seed 3 | noise | state |
+|---|---:|---:|---:|---:|---|
+| 1 longest chain (L = 481) | 483 / 481 | 483 / 481 | 483 / 481 | | met |
+| 2 shift hold SS | 33.1 / 15.9 | 35.6 / 20.3 | 35.5 / 27.9 | 2.5 | met: no violation, total negative 0 |
+| 2 shift hold FF | 8.8 / 9.5 | 5.5 / 9.5 | 11.8 / 9.5 | 6.3 | met: no violation, total negative 0 |
+| 2 shift setup SS, chains' own endpoints | 1,704.9 / 1,815.2 | 1,715.7 / 1,813.4 | 1,732.6 / 1,810.3 | 27.7 | met |
+| 3 func setup SS, worst (total) | -28.8 (-252.0) / -5.6 (-57.7) | 8.7 (0) / -2.0 (-2.0) | -13.7 (-32.8) / -2.3 (-6.9) | 37.6 (252.0) | met |
+| 3 func hold SS | 39.3 / 39.1 | 41.1 / 40.8 | 38.6 / 40.6 | | met |
+| 3 func hold FF | 10.5 / 15.0 | 5.5 / 15.6 | 12.5 / 14.9 | | met |
+| 3 area (um2) | 3,922.8 / 3,755.2 | 3,927.4 / 3,759.9 | 3,937.7 / 3,770.9 | 15.0 | met (-4.2 to -4.3%) |
+| 3 router violations | 0 / 0 | 0 / 0 | 0 / 0 | | met |
+| 3 DRC | signoff's drc passes on all six | | | | whole-die deck below |
+| 4 trace, proof, shift simulation, replays | 12 passed | 12 passed | 12 passed | | met |
+| 4 equivalence with scan off (signoff logic) | pass | pass | pass | | met |
 
-## L2 slice: finished branches at 14:25 UTC
+On seed 2 the tool branch's functional setup at SS is 10.7 ps below its baseline's, inside the 37.6 ps of rerun
+noise, and its total is 2.0 ps. On seeds 1 and 3 it is 23.2 and 11.4 ps better. Functional hold at FF is better
+on every seed: the tool's post-route repair brings it to its 15 ps margin, where the flow's repair leaves 5.5 to
+12.5 ps. Shift hold at SS is lower on the tool branch (15.9 to 27.9 ps against 33 to 36) and has no violation;
+the cause of the difference was not looked into. The functional hold
+figures with the scan inputs are in the tables (signoff's functional mode times them, though they are proved
+false).
 
-By 14:25 the tool branches of seeds 1 and 2 and the baseline of seed 2 had finished, with the tool's checks
-(12 of 12 on each tool branch) and signoff's timing, layout, logic and decks groups. Seed 2's baseline routed in
-83.8 minutes with 0 violations; its ECO-free branch needs no slot after that.
+signoff's verdicts: every tool branch fails slack only (-5.6, -2.0 and -2.3 ps, with 23, 1 and 4 endpoints), and
+passes the other 20 checks it ran, rtl and electrical included. The baselines fail slack on seeds 1 and 3, and
+the baseline of seed 1 also fails electrical (42 pins over the slew limit, as in the first version); the baseline
+of seed 2 passes the 21 checks it ran.
 
-    SIGNOFF FAIL l2-full-ndft (not signed off): 20 passed; failed: slack
-            fail setup/func/SS: -0.005621 ns (at least 0), u_lookup.drain_index[0]_reg/QN to
-            u_fill.data_q[86]_reg/D; 23 of 7983 endpoints miss, by 0.05766 ns in all
-    SIGNOFF PARTIAL l2-full-base-seed2 (not signed off): 21 passed
-    SIGNOFF FAIL l2-full-ndft-seed2 (not signed off): 20 passed; failed: slack
-            fail setup/func/SS: -0.002025 ns (at least 0), u_lookup.drain_index[0]_reg/QN to
-            u_lookup.g_way[1].u_data/wd_in[17]; 1 of 7983 endpoints miss, by 0.002025 ns in all
+| branch | ECO cells | ECO rounds' wall (min) | route (min) |
+|---|---:|---:|---:|
+| ndft | 57 | 77.4 | 109.8 |
+| ndft-seed2 | 52 | 122.7 | 116.0 |
+| ndft-seed3 | 74 | 197.1 | 107.7 |
 
-(PARTIAL: every group that was asked for passed; the groups not asked for are listed as not run.) The tool
-branch of seed 1 gives the first version's signoff figures to the picosecond (-5.6 ps, 23 endpoints, 57 ECO
-cells in three rounds, `runs/l2.md`). With the new names, rtl passes on all three finished branches.
-
-Seed 2's pair from `flow/scripts/bars.py` (functional figures without `*/SI` and the latch input):
-
-| figure | base-seed2 | ndft-seed2 |
-|---|---:|---:|
-| area (um2) | 3,927.4 | 3,759.9 |
-| router violations | 0 | 0 |
-| func setup SS, worst (total) (ps) | 8.7 (0.0) | -2.0 (-2.0) |
-| func hold SS / FF (ps) | 41.1 / 5.5 | 40.8 / 15.6 |
-| func setup FF (ps) | 227.1 | 263.5 |
-| shift hold SS / FF, total negative (ps) | 41.1 / 5.5, 0 | 40.8 / 15.6, 0 |
-| shift setup SS, chains' own endpoints (ps) | 1,715.7 | 1,813.4 |
-
-On seed 2 the tool branch is 4.3% smaller and its functional setup at SS is 10.7 ps below the baseline's. Whether
-that is inside the rerun noise is decided by the spread of this run's three baselines, of which one has
-finished; the first version's two baselines spread by 15.1 ps. Bar 3 on the L2 slice is not yet shown.
+Wall times include the load of six branches, and from 15:45 of the drop's set and two whole-die DRC runs (load
+30 to 50 on 15 cores).
 
 ## The drop: restitch on three seeds
 
@@ -100,14 +90,14 @@ finished; the first version's two baselines spread by 15.1 ps. Bar 3 on the L2 s
 | regrouped flops | 0 | 0 | 0 |
 | removed flops | 1 | 1 | 1 |
 
-The drop's placement took 19.0 minutes on the committed seed. Its CTS, routing, ECO and signoff have not run in
-this checkout.
+The drop's placement took 19.0 minutes on the committed seed. `make cpu-drop-release` was started in the same
+clone at 15:43 UTC, once the L2 set had only its last baseline left, with `RELEASE_JOBS=6` and two route slots
+shared with the L2 set through the same lock files.
 
 ## Not yet run
 
-- L2: the baselines of seeds 1 and 3 (routing at 14:25), the tool branch of seed 3 (in its ECO), their signoff,
-  and the bar tables.
-- The drop: everything after the restitch (`make cpu-drop-release` in the same clone resumes from the stamps).
-- Whole-die DRC on the release layouts of both blocks.
+- The drop: everything after the restitch is running (`make cpu-drop-release` resumes from the stamps if stopped).
+- Whole-die DRC: started on the L2 pair of seed 2 (`make l2-drc-base-seed2`, `make l2-drc-ndft-seed2`, two
+  threads each) at 15:48; not run on the other L2 layouts or on the drop's.
 - The release 1.0 core with the tool of release 2.0 on all three seeds (`make cpu-release`); seed 3 only was
   run with the scan-out buffer change (`runs/cpu-sobuf.md`).
