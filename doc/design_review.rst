@@ -49,8 +49,9 @@ second. A high finding always has a test or run that can fail.
        kept run is always kept (see 12).
      - engine tests of ``ndft restitch`` on an unchanged netlist, on 90 flops removed from one of 16 chains (75 tail
        flops moved, 15 runs split) and on 24 random drops, each checking run order and moves against both runs'
-       files; the mini block's drop through the whole tool branch (``runs/restitch-mini.md``). The CPU core's
-       cache-way drop is not run yet.
+       files; the mini block's drop through the whole tool branch (``runs/restitch-mini.md``); the CPU core's
+       cache-way drop on three seeds, 3,781 of 3,781 kept flops on their old chain in order
+       (``runs/release-2.0.md``)
    * - 5
      - Legalization at 65% utilization moves neighbouring cells outside the change list, so a replay leaves
        overlaps and functional timing can change.
@@ -106,7 +107,8 @@ second. A high finding always has a test or run that can fail.
        own group's segment, F before R.
      - engine test of 160 new flops beside chains 3 and 4 of 16 chains of 300 (10 to each chain, none moved) and
        of a falling tail that starts a segment ahead of rising flops; the mini block's drop
-       (``runs/restitch-mini.md``). The CPU core's cache-way drop is not run yet.
+       (``runs/restitch-mini.md``); the CPU core's cache-way drop on three seeds, 386 new flops, no run split and
+       no flop moved (``runs/release-2.0.md``)
    * - 13
      - A single post-route ECO round stops with fixable violations left, and a repair that reads only the fast
        corner never selects a path at +2 ps fast and -2 ps slow.

@@ -721,8 +721,7 @@ N flops to chain.
 A previous segment's group is the clock group that most of its chainable flops now have. On a tie it is the
 group that the segment's PARTITION names, where that is one of the tied groups, and otherwise the group of the
 first of them. Apart from that tie, groups are matched through their flops and never by the PARTITION name, so a
-renamed clock multiplexer does not break the chains. A regrouped flop is reported with the segment's group as its
-old group and its own as its new one.
+renamed clock multiplexer does not break the chains.
 
 The files are checked against each other and against the design before the database is touched. Each failure
 below stops the run with NDFT-105 and a message that names the file and the chain, flop or port. A file that
