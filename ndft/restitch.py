@@ -82,6 +82,8 @@ def read_previous(scandef, stil, view):
             fail(f"STIL {stil.source}: chain{index} ends at {stil_chain.scan_out}, the SCANDEF at {scan_out}")
 
         cells = [plain(name) for name in stil_chain.cell_names]
+        if stil_chain.length is not None and stil_chain.length != len(cells):
+            fail(f"STIL {stil.source}: chain{index} has ScanLength {stil_chain.length} but {len(cells)} ScanCells")
         position = 0
         previous_segments = []
         for number in range(len(segments)):
@@ -90,6 +92,8 @@ def read_previous(scandef, stil, view):
             if len(set(members)) != len(members):
                 twice = sorted({name for name in members if members.count(name) > 1})[0]
                 fail(f"SCANDEF {source}: {twice} is listed twice")
+            if record.max_bits is not None and record.max_bits != len(members):
+                fail(f"SCANDEF {source}: {record.name} has MAXBITS {record.max_bits} but {len(members)} flops")
             order = cells[position:position + len(members)]
             if sorted(order) != sorted(members):
                 stray = sorted(set(order) - set(members)) or sorted(set(members) - set(order))
@@ -129,6 +133,13 @@ def read_previous(scandef, stil, view):
     for chain in chains:
         chain.scan_in = in_ports[chain.scan_in]
         chain.scan_out = out_ports[chain.scan_out]
+
+    # chain c is the chain of the c-th scan-in port, as the stitch numbers them
+    for chain in chains:
+        expected = scan_in[chain.index] if chain.index < len(scan_in) else None
+        if chain.scan_in != expected:
+            fail(f"SCANDEF {source}: chain{chain.index} starts at {plain(chain.scan_in)}, but the scan-in port of "
+                 f"chain {chain.index} in natural order is {plain(expected)}")
     return chains
 
 
