@@ -29,6 +29,16 @@ def _libraries(values):
 
 # the engine
 
+OUTPUTS = ("view.json", "edits.tcl", "changes.tcl", "scan.def", "scan.stil", "report.json", "report.txt", "plan.json")
+
+
+def clear_outputs(out_dir, view):
+    for name in OUTPUTS:
+        path = os.path.join(out_dir, name)
+        if os.path.isfile(path) and not os.path.samefile(path, view):
+            os.remove(path)
+
+
 def run_plan(args):
     from ndft import changes as changes_module
     from ndft import classify, clocks, lockup, plan as plan_module, report as report_module
@@ -45,6 +55,13 @@ def run_plan(args):
         timings[step] = now - started
         started = now
 
+    restitching = args.scandef is not None or args.stil is not None
+    if restitching and (args.scandef is None or args.stil is None):
+        raise NdftError(105, "plan: --scandef and --stil go together")
+    if restitching:
+        from ndft import restitch
+        restitch.check_out_dir(args.out_dir, args.scandef, args.stil)
+
     view = view_module.load(args.view)
     paths = []
     for path in view.liberty:
@@ -54,11 +71,7 @@ def run_plan(args):
     library = Library.read(paths)
     lap("read")
 
-    restitching = args.scandef is not None or args.stil is not None
-    if restitching and (args.scandef is None or args.stil is None):
-        raise NdftError(105, "plan: --scandef and --stil go together")
     if restitching:
-        from ndft import restitch
         from ndft.scandef_reader import ScanDef
         from ndft.stil_reader import Stil
         scandef = ScanDef.read(args.scandef)
@@ -74,7 +87,10 @@ def run_plan(args):
     lap("classify")
 
     if restitching:
-        plan, drop = restitch.build(view, flops, exclusions, scandef, stil)
+        drop = restitch.prepare(view, flops, exclusions, scandef, stil)
+        # the previous files have passed, so an earlier run's outputs can go
+        clear_outputs(args.out_dir, args.view)
+        plan = restitch.build(drop)
     else:
         plan = plan_module.build(view, flops)
     lap("plan")

@@ -1,4 +1,5 @@
 import bisect
+import os
 import re
 
 from ndft import NdftError
@@ -141,6 +142,18 @@ def read_previous(scandef, stil, view):
             fail(f"SCANDEF {source}: chain{chain.index} starts at {plain(chain.scan_in)}, but the scan-in port of "
                  f"chain {chain.index} in natural order is {plain(expected)}")
     return chains
+
+
+def check_out_dir(out_dir, scandef, stil):
+    """NDFT-105 where the out-dir, whose outputs are replaced, holds a previous file by any path."""
+    if not os.path.isdir(out_dir):
+        return
+    for kind, path in (("SCANDEF", scandef), ("STIL", stil)):
+        folders = {os.path.dirname(os.path.abspath(path)), os.path.dirname(os.path.realpath(path))}
+        for folder in folders:
+            if os.path.isdir(folder) and os.path.samefile(folder, out_dir):
+                raise NdftError(105, f"the previous {kind} {path} lies in the out-dir {out_dir}, whose outputs are "
+                                     f"replaced")
 
 
 def check_fresh(view):
@@ -618,19 +631,24 @@ class Restitch:
                 raise NdftError(111, f"chain {chain.index} does not end at its quota")
 
 
-def build(view, flops, exclusions, scandef, stil):
-    """The restitched plan from the previous chains, and the report's restitch section."""
+def prepare(view, flops, exclusions, scandef, stil):
+    """The previous chains, checked against the design and matched to its flops."""
     check_fresh(view)
     previous = read_previous(scandef, stil, view)
     work = Restitch(view, flops, exclusions, previous, (scandef.source, stil.source))
     work.match()
-    plan = plan_module.Plan(flops, view.constraints.chain_count)
+    return work
+
+
+def build(work):
+    """The restitched plan; figures() then gives the report's restitch section."""
+    plan = plan_module.Plan(work.flops, work.view.constraints.chain_count)
     work.quotas(plan)
     work.shed()
     work.place_new()
     work.order_stretches()
     work.build_plan(plan)
-    return plan, work
+    return plan
 
 
 def summary_line(report):

@@ -28,10 +28,12 @@ proc ndft::restitch {args} {
     if {![file isfile $path] || ![file readable $path]} {
       fail 109 "cannot read the previous [string toupper $name] $path"
     }
-    # the out-dir's outputs are deleted before the engine reads the previous files
-    if {[file normalize [file dirname $path]] eq [file normalize $out_dir]
-        && [file tail $path] in {scan.def scan.stil}} {
-      fail 105 "restitch: -$name $path lies in the out-dir, whose outputs are replaced"
+    # the out-dir's outputs are replaced, so it may hold the previous files by no path, links included
+    set resolved [file dirname [file normalize [file join $path _]]]
+    foreach folder [list [file dirname $path] [file dirname $resolved]] {
+      if {[same_folder $folder $out_dir]} {
+        fail 105 "restitch: -$name $path lies in the out-dir $out_dir, whose outputs are replaced"
+      }
     }
   }
   reset_constraints
@@ -50,22 +52,39 @@ proc ndft::restitch {args} {
   return [plan_and_apply $out_dir $engine $command]
 }
 
+proc ndft::same_folder {first second} {
+  if {![file isdirectory $first] || ![file isdirectory $second]} {
+    return 0
+  }
+  file stat $first one
+  file stat $second other
+  return [expr {$one(dev) == $other(dev) && $one(ino) == $other(ino)}]
+}
+
 # the stitch and the restitch: scan view, engine, edits and legalization
 proc ndft::plan_and_apply {out_dir engine command} {
   variable python
   file mkdir $out_dir
 
-  # outputs of an earlier run must not pass for this one's
-  foreach name {view.json edits.tcl changes.tcl scan.def scan.stil report.json report.txt plan.json} {
-    file delete -force [file join $out_dir $name]
-  }
+  # outputs of an earlier run must not pass for this one's. The restitch engine deletes them itself once the
+  # previous files have passed its checks, so its view goes in under another name until then.
   set view [file join $out_dir view.json]
+  if {$engine eq ""} {
+    foreach name {view.json edits.tcl changes.tcl scan.def scan.stil report.json report.txt plan.json} {
+      file delete -force [file join $out_dir $name]
+    }
+  } else {
+    set view [file join $out_dir view.json.partial]
+  }
   set changes [file join $out_dir changes.tcl]
   write_scan_view $view -stage place
   set fingerprint [fingerprint]
 
   # the engine prints its own error line, which is passed on unchanged
   if {[catch {exec $python -m ndft plan --view $view --out-dir $out_dir {*}$engine 2>@1} output]} {
+    if {$engine ne ""} {
+      file delete -force $view
+    }
     set lines [split [string trim $output] \n]
     set error_line [lsearch -inline -regexp $lines {^ndft: error NDFT-\d+: }]
     if {$error_line ne ""} {
@@ -76,6 +95,9 @@ proc ndft::plan_and_apply {out_dir engine command} {
   }
   if {$output ne ""} {
     puts $output
+  }
+  if {$engine ne ""} {
+    file rename -force $view [file join $out_dir view.json]
   }
   set edits_path [file join $out_dir edits.tcl]
   lassign [read_change_list $edits_path] header edits

@@ -1073,8 +1073,8 @@ def test_files_of_another_block_leave_the_database_untouched(tiny):
     assert errors and errors[-1].startswith("ndft: error NDFT-105: "), run.stderr[-3000:]
     assert not (folder / "bad.odb").exists(), "a database was written"
     assert digest(database) == before
-    # the outputs of an earlier run are deleted first, so no change list is left that looks like this run's
-    assert not (out_dir / "changes.tcl").exists(), "a change list is left in the out-dir"
+    # the previous files are checked before the outputs of an earlier run are deleted, so a refused run leaves them
+    assert (out_dir / "changes.tcl").is_file(), "the earlier run's change list was deleted"
 
     script = folder / "untouched.tcl"
     script.write_text(f"""source {{{ENTRY}}}
