@@ -262,14 +262,16 @@ class Restitch:
                 for flop in chainable:
                     counts[flop.group.key] = counts.get(flop.group.key, 0) + 1
                 best = max(counts.values())
-                key = next(flop.group.key for flop in chainable if counts[flop.group.key] == best)
+                tied = [flop.group for flop in chainable if counts[flop.group.key] == best]
+                named = [group for group in tied if plain(group.name) == plain(segment.partition)]
+                group = (named or tied)[0]
                 members = []
                 for flop in chainable:
-                    if flop.group.key == key:
+                    if flop.group.key == group.key:
                         self.origins[flop.name] = Origin(chain.index, (chain.index, number), len(members))
                         members.append(flop)
                     else:
-                        self.regrouped.append((flop, chain.index, segment.partition))
+                        self.regrouped.append((flop, chain.index, group.name))
                 kept += len(members)
                 parts.append(Part(members[0].group, members))
             work = Work(chain.index, chain.scan_in, chain.scan_out, parts)
@@ -560,9 +562,9 @@ class Restitch:
             if where[name] != origin.chain:
                 moved.append({"name": name, "group": self.by_name[name].group.name, "from_chain": origin.chain,
                               "to_chain": where[name]})
-        regrouped = [{"name": flop.name, "previous_group": partition, "group": flop.group.name,
+        regrouped = [{"name": flop.name, "previous_group": previous, "group": flop.group.name,
                       "from_chain": chain, "to_chain": where[flop.name]}
-                     for flop, chain, partition in sorted(self.regrouped, key=lambda item: natural_key(item[0].name))]
+                     for flop, chain, previous in sorted(self.regrouped, key=lambda item: natural_key(item[0].name))]
         regrouped_names = {flop.name for flop, _, _ in self.regrouped}
         new = [{"name": flop.name, "group": flop.group.name, "chain": where[flop.name]}
                for flop in sorted(self.flops, key=lambda flop: natural_key(flop.name))
