@@ -240,6 +240,7 @@ class Restitch:
         self.removed = []
         self.regrouped = []
         self.sorted_chains = set()
+        self.kept_order = {}
         self.chains = []
         self.cache = {}
 
@@ -281,6 +282,7 @@ class Restitch:
                 work.parts.sort(key=lambda part: 0 if part.group.edge == "F" else 1)
                 work.normalize()
                 self.sorted_chains.add(chain.index)
+            self.kept_order[chain.index] = [flop.name for flop in work.flops]
             self.chains.append(work)
         if kept + len(self.regrouped) == 0:
             raise NdftError(105, f"no flop of the previous SCANDEF {self.sources[0]} and STIL {self.sources[1]} is a "
@@ -395,11 +397,40 @@ class Restitch:
 
     # tails and new flops
 
+    def whole_run(self, work, excess):
+        """The kept run of exactly the excess, nearest the scan-out port, that another chain of its group takes."""
+        runs = []
+        for part in work.parts:
+            for flop in part.flops:
+                run = self.origins[flop.name].run
+                if runs and runs[-1][0] == run:
+                    runs[-1][2].append(flop)
+                else:
+                    runs.append((run, part, [flop]))
+        for run, part, flops in reversed(runs):
+            if len(flops) != excess:
+                continue
+            if any(other is not work and other.room >= excess and other.holds(part.group.key)
+                   for other in self.chains):
+                return part, flops
+        return None
+
     def shed(self):
         for work in sorted(self.chains, key=lambda item: item.index):
             excess = work.length - work.quota
             if excess <= 0:
                 continue
+
+            # a whole run of exactly the excess moves before a tail is cut
+            found = self.whole_run(work, excess)
+            if found is not None:
+                part, flops = found
+                leaving = {flop.name for flop in flops}
+                part.flops = [flop for flop in part.flops if flop.name not in leaving]
+                work.normalize()
+                self.place_block(part.group, flops)
+                continue
+
             pieces = []
             while excess > 0:
                 part = work.parts[-1]
@@ -611,6 +642,19 @@ class Restitch:
         if section["flops_moved"] != excess:
             raise NdftError(111, f"{section['flops_moved']} kept flops changed chains, "
                                  f"but the quotas needed {excess} to")
+
+        # what a chain gives up is one whole run or its tail
+        where = {flop.name: chain.index for chain in plan.chains for flop in chain.flops}
+        for work in self.chains:
+            order = self.kept_order[work.index]
+            gone = [name for name in order if where[name] != work.index]
+            if not gone:
+                continue
+            run = self.origins[gone[0]].run
+            whole = all((self.origins[name].run == run) == (where[name] != work.index) for name in order)
+            if not whole and gone != order[len(order) - len(gone):]:
+                raise NdftError(111, f"chain {work.index} gave up kept flops that are neither one whole run "
+                                     f"nor its tail")
         for chain in plan.chains:
             ranks = {}
             for flop in chain.flops:
