@@ -472,10 +472,12 @@ class Restitch:
         for key, members in by_group.items():
             centre = (sum(flop.centre[0] for flop in members) / len(members),
                       sum(flop.centre[1] for flop in members) / len(members))
-            groups.append((0 if members[0].edge == "F" else 1, self.floor.curve(centre), members[0].group.name, key))
+            holders = sum(1 for work in self.chains if work.room > 0 and work.holds(key))
+            groups.append((0 if members[0].edge == "F" else 1, holders, self.floor.curve(centre),
+                           members[0].group.name, key))
         groups.sort()
         self.newcomers = set()
-        for _, _, _, key in groups:
+        for *_, key in groups:
             members = sorted(by_group[key], key=lambda flop: (self.floor.curve(flop.centre), natural_key(flop.name)))
             for flop in members:
                 candidates = [work for work in self.chains if work.room > 0]
