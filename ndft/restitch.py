@@ -1,4 +1,5 @@
 import bisect
+import os
 import re
 
 from ndft import NdftError
@@ -82,6 +83,8 @@ def read_previous(scandef, stil, view):
             fail(f"STIL {stil.source}: chain{index} ends at {stil_chain.scan_out}, the SCANDEF at {scan_out}")
 
         cells = [plain(name) for name in stil_chain.cell_names]
+        if stil_chain.length is not None and stil_chain.length != len(cells):
+            fail(f"STIL {stil.source}: chain{index} has ScanLength {stil_chain.length} but {len(cells)} ScanCells")
         position = 0
         previous_segments = []
         for number in range(len(segments)):
@@ -90,6 +93,8 @@ def read_previous(scandef, stil, view):
             if len(set(members)) != len(members):
                 twice = sorted({name for name in members if members.count(name) > 1})[0]
                 fail(f"SCANDEF {source}: {twice} is listed twice")
+            if record.max_bits is not None and record.max_bits != len(members):
+                fail(f"SCANDEF {source}: {record.name} has MAXBITS {record.max_bits} but {len(members)} flops")
             order = cells[position:position + len(members)]
             if sorted(order) != sorted(members):
                 stray = sorted(set(order) - set(members)) or sorted(set(members) - set(order))
@@ -129,7 +134,26 @@ def read_previous(scandef, stil, view):
     for chain in chains:
         chain.scan_in = in_ports[chain.scan_in]
         chain.scan_out = out_ports[chain.scan_out]
+
+    # chain c is the chain of the c-th scan-in port, as the stitch numbers them
+    for chain in chains:
+        expected = scan_in[chain.index] if chain.index < len(scan_in) else None
+        if chain.scan_in != expected:
+            fail(f"SCANDEF {source}: chain{chain.index} starts at {plain(chain.scan_in)}, but the scan-in port of "
+                 f"chain {chain.index} in natural order is {plain(expected)}")
     return chains
+
+
+def check_out_dir(out_dir, scandef, stil):
+    """NDFT-105 where the out-dir, whose outputs are replaced, holds a previous file by any path."""
+    if not os.path.isdir(out_dir):
+        return
+    for kind, path in (("SCANDEF", scandef), ("STIL", stil)):
+        folders = {os.path.dirname(os.path.abspath(path)), os.path.dirname(os.path.realpath(path))}
+        for folder in folders:
+            if os.path.isdir(folder) and os.path.samefile(folder, out_dir):
+                raise NdftError(105, f"the previous {kind} {path} lies in the out-dir {out_dir}, whose outputs are "
+                                     f"replaced")
 
 
 def check_fresh(view):
@@ -216,6 +240,7 @@ class Restitch:
         self.removed = []
         self.regrouped = []
         self.sorted_chains = set()
+        self.kept_order = {}
         self.chains = []
         self.cache = {}
 
@@ -238,14 +263,16 @@ class Restitch:
                 for flop in chainable:
                     counts[flop.group.key] = counts.get(flop.group.key, 0) + 1
                 best = max(counts.values())
-                key = next(flop.group.key for flop in chainable if counts[flop.group.key] == best)
+                tied = [flop.group for flop in chainable if counts[flop.group.key] == best]
+                named = [group for group in tied if plain(group.name) == plain(segment.partition)]
+                group = (named or tied)[0]
                 members = []
                 for flop in chainable:
-                    if flop.group.key == key:
+                    if flop.group.key == group.key:
                         self.origins[flop.name] = Origin(chain.index, (chain.index, number), len(members))
                         members.append(flop)
                     else:
-                        self.regrouped.append((flop, chain.index, segment.partition))
+                        self.regrouped.append((flop, chain.index, group.name))
                 kept += len(members)
                 parts.append(Part(members[0].group, members))
             work = Work(chain.index, chain.scan_in, chain.scan_out, parts)
@@ -255,6 +282,7 @@ class Restitch:
                 work.parts.sort(key=lambda part: 0 if part.group.edge == "F" else 1)
                 work.normalize()
                 self.sorted_chains.add(chain.index)
+            self.kept_order[chain.index] = [flop.name for flop in work.flops]
             self.chains.append(work)
         if kept + len(self.regrouped) == 0:
             raise NdftError(105, f"no flop of the previous SCANDEF {self.sources[0]} and STIL {self.sources[1]} is a "
@@ -369,11 +397,40 @@ class Restitch:
 
     # tails and new flops
 
+    def whole_run(self, work, excess):
+        """The kept run of exactly the excess, nearest the scan-out port, that another chain of its group takes."""
+        runs = []
+        for part in work.parts:
+            for flop in part.flops:
+                run = self.origins[flop.name].run
+                if runs and runs[-1][0] == run:
+                    runs[-1][2].append(flop)
+                else:
+                    runs.append((run, part, [flop]))
+        for run, part, flops in reversed(runs):
+            if len(flops) != excess:
+                continue
+            if any(other is not work and other.room >= excess and other.holds(part.group.key)
+                   for other in self.chains):
+                return part, flops
+        return None
+
     def shed(self):
         for work in sorted(self.chains, key=lambda item: item.index):
             excess = work.length - work.quota
             if excess <= 0:
                 continue
+
+            # a whole run of exactly the excess moves before a tail is cut
+            found = self.whole_run(work, excess)
+            if found is not None:
+                part, flops = found
+                leaving = {flop.name for flop in flops}
+                part.flops = [flop for flop in part.flops if flop.name not in leaving]
+                work.normalize()
+                self.place_block(part.group, flops)
+                continue
+
             pieces = []
             while excess > 0:
                 part = work.parts[-1]
@@ -415,10 +472,12 @@ class Restitch:
         for key, members in by_group.items():
             centre = (sum(flop.centre[0] for flop in members) / len(members),
                       sum(flop.centre[1] for flop in members) / len(members))
-            groups.append((0 if members[0].edge == "F" else 1, self.floor.curve(centre), members[0].group.name, key))
+            holders = sum(1 for work in self.chains if work.room > 0 and work.holds(key))
+            groups.append((0 if members[0].edge == "F" else 1, holders, self.floor.curve(centre),
+                           members[0].group.name, key))
         groups.sort()
         self.newcomers = set()
-        for _, _, _, key in groups:
+        for *_, key in groups:
             members = sorted(by_group[key], key=lambda flop: (self.floor.curve(flop.centre), natural_key(flop.name)))
             for flop in members:
                 candidates = [work for work in self.chains if work.room > 0]
@@ -536,9 +595,9 @@ class Restitch:
             if where[name] != origin.chain:
                 moved.append({"name": name, "group": self.by_name[name].group.name, "from_chain": origin.chain,
                               "to_chain": where[name]})
-        regrouped = [{"name": flop.name, "previous_group": partition, "group": flop.group.name,
+        regrouped = [{"name": flop.name, "previous_group": previous, "group": flop.group.name,
                       "from_chain": chain, "to_chain": where[flop.name]}
-                     for flop, chain, partition in sorted(self.regrouped, key=lambda item: natural_key(item[0].name))]
+                     for flop, chain, previous in sorted(self.regrouped, key=lambda item: natural_key(item[0].name))]
         regrouped_names = {flop.name for flop, _, _ in self.regrouped}
         new = [{"name": flop.name, "group": flop.group.name, "chain": where[flop.name]}
                for flop in sorted(self.flops, key=lambda flop: natural_key(flop.name))
@@ -585,6 +644,19 @@ class Restitch:
         if section["flops_moved"] != excess:
             raise NdftError(111, f"{section['flops_moved']} kept flops changed chains, "
                                  f"but the quotas needed {excess} to")
+
+        # what a chain gives up is one whole run or its tail
+        where = {flop.name: chain.index for chain in plan.chains for flop in chain.flops}
+        for work in self.chains:
+            order = self.kept_order[work.index]
+            gone = [name for name in order if where[name] != work.index]
+            if not gone:
+                continue
+            run = self.origins[gone[0]].run
+            whole = all((self.origins[name].run == run) == (where[name] != work.index) for name in order)
+            if not whole and gone != order[len(order) - len(gone):]:
+                raise NdftError(111, f"chain {work.index} gave up kept flops that are neither one whole run "
+                                     f"nor its tail")
         for chain in plan.chains:
             ranks = {}
             for flop in chain.flops:
@@ -607,19 +679,24 @@ class Restitch:
                 raise NdftError(111, f"chain {chain.index} does not end at its quota")
 
 
-def build(view, flops, exclusions, scandef, stil):
-    """The restitched plan from the previous chains, and the report's restitch section."""
+def prepare(view, flops, exclusions, scandef, stil):
+    """The previous chains, checked against the design and matched to its flops."""
     check_fresh(view)
     previous = read_previous(scandef, stil, view)
     work = Restitch(view, flops, exclusions, previous, (scandef.source, stil.source))
     work.match()
-    plan = plan_module.Plan(flops, view.constraints.chain_count)
+    return work
+
+
+def build(work):
+    """The restitched plan; figures() then gives the report's restitch section."""
+    plan = plan_module.Plan(work.flops, work.view.constraints.chain_count)
     work.quotas(plan)
     work.shed()
     work.place_new()
     work.order_stretches()
     work.build_plan(plan)
-    return plan, work
+    return plan
 
 
 def summary_line(report):
