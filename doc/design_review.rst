@@ -5,7 +5,8 @@ Design review
 The plan was reviewed twice before design work, by readers who had only the requirements and the plan, and who
 reported only faults they could show with a failing case. The table keeps each finding, the change it made to the
 design, and the test or run that covers it. Findings 1 to 8 come from the first review and 9 to 13 from the
-second. A high finding always has a test or run that can fail.
+second. Findings 14 to 19 come from probing ``ndft restitch`` once it was built, each with a failing case. A high
+finding always has a test or run that can fail.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,47 @@ second. A high finding always has a test or run that can fail.
        unfixable, with a budget of three.
      - three ECO rounds (91 cells, 1 cell, none left) in the full-size run record; the fast-only and
        slow-only shortfall tests of fix-hold
+   * - 14
+     - Previous files in which chain0 starts at ``scan_in[1]`` and chain1 at ``scan_in[0]`` are accepted. The
+       restitch writes chain0 from ``scan_in[1]``, and the trace of its own SCANDEF and STIL fails.
+     - high
+     - Chain c of the previous files must start at the c-th scan-in port in natural order (NDFT-105).
+     - engine test of the swapped chains in ``tests/unit/test_restitch_rules.py``
+   * - 15
+     - An out-dir that is a symbolic link to the previous files' folder passes the out-dir check, because the
+       last part of the path is not resolved. The previous SCANDEF, STIL and change list are deleted, and the run
+       then stops with NDFT-109.
+     - high
+     - Folders are compared by device and inode, and the previous files are read and checked before any output
+       is deleted.
+     - engine tests of a linked out-dir and of the same folder by another path, and the OpenROAD test of a
+       restitch into a link, each checking that the previous files are unchanged
+   * - 16
+     - A STIL whose ScanLength differs from its ScanCells, or a SCANDEF whose MAXBITS differs from its segment, is
+       accepted as the previous order.
+     - medium
+     - Both are checked against the lists (NDFT-105).
+     - engine tests of each file
+   * - 17
+     - New flops placed one at a time fill the only chain that holds the bus group with core flops, so the new bus
+       flops start a segment elsewhere and add a lockup latch that another assignment avoids.
+     - medium
+     - Within an edge, new flops of the groups that the fewest chains below their quota hold go first.
+     - engine test of two new core and two new bus flops, one latch expected
+   * - 18
+     - A chain 2 flops above its quota gives up the tail of its core run, although its falling run of exactly 2
+       flops could move whole into another chain's falling segment. One run is split and a latch is kept that the
+       whole move removes.
+     - medium
+     - A chain first gives up a whole kept run of exactly its excess where a chain below its quota holds the
+       run's group with room for it, and otherwise its tail.
+     - engine tests of the whole move (no run split, one latch) and of the two cases in which the tail is still
+       cut
+   * - 19
+     - In a previous segment of two core flops of which only the first moved to the bus clock, the tie gives the
+       segment the bus group, so the unchanged flop is regrouped, placed as new and reported as regrouped from
+       the core group to the core group.
+     - medium
+     - A tie goes to the group that the segment's PARTITION names where it is one of the tied groups, and
+       otherwise to the first flop's group.
+     - engine tests of both ties

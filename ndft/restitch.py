@@ -272,7 +272,7 @@ class Restitch:
                         self.origins[flop.name] = Origin(chain.index, (chain.index, number), len(members))
                         members.append(flop)
                     else:
-                        self.regrouped.append((flop, chain.index, group.name))
+                        self.regrouped.append((flop, chain.index, segment.partition))
                 kept += len(members)
                 parts.append(Part(members[0].group, members))
             work = Work(chain.index, chain.scan_in, chain.scan_out, parts)
