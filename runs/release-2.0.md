@@ -12,8 +12,12 @@ A fresh clone of commit e45dcb7 (`ndft --version` 2.0), with `build/` linked to 
 at 07:51 UTC. The release target runs all six branches of the L2 slice at once (`RELEASE_JOBS=6`: the baseline
 and the tool's branch on placement seeds 1, 2 and 3), with at most three detailed routes and routed ECOs in memory
 (`FLOW_HEAVY_SLOTS=3`, `flow/scripts/slot.sh`), then signoff's timing, layout, logic and decks groups on each branch
-and the bar tables. The tool's sources (`ndft/`, `bin/`) and the flow's stage files are unchanged from e45dcb7 up
-to the commit of this record; the later commits change CI, the checks' `--until` option and record scripts.
+and the bar tables. The flow's stage files are unchanged from e45dcb7 up to the commit of this record. The tool's sources changed
+once since, in `ndft restitch` alone (commits a140772 to 02ba7ee: six faults found by a probe of the command,
+review rows 14 to 19). Its engine at 02ba7ee, run on the drop's three scan views from this clone with the release
+1.0 chains, writes `plan.json`, `scan.def`, `scan.stil` and `edits.tcl` byte for byte as the release run's restitch
+stage did, so the drop's figures below hold for both. The stitch's code path is unchanged, so the L2 slice's and
+the release 1.0 core's branches are not affected.
 
 In the same clone, the drop's synthesis and its three placements were built (the release target's own
 `placed.done` step), and the restitch stage of its three tool branches was run with the release target's own
