@@ -290,6 +290,20 @@ configurations, each with the sequence the specification gives.
      - a write hit and a read of the same word in the next cycle
      - ``read_after_store``
 
+Replacement
+~~~~~~~~~~~
+
+``replacement`` checks the victim choice and the age update in every set, since random traffic reaches only a
+few sets and a fault in the ages of one set goes unseen elsewhere. It runs ``WAYS`` rounds. In each round every
+set is filled with ``WAYS`` new lines, one at a time, and its ways are then touched by hits sent back to back in
+random order, with the way (set + round) mod ``WAYS`` touched last and twice, so that each way of each set is
+the most recent in one round. A third of the hits are writes. Only after every set has been touched does each
+set, from the highest down, take a miss to another line and read its lines of the round again. The victim of the
+miss and the lines still held then follow from the set's own ages, and they show at the memory port as the
+write-backs and line reads that the model expects. The test fails unless the model counted ``hit_read``,
+``hit_write``, ``allocate_clean`` and ``allocate_dirty``. The run ends with 1,536 random requests over all 64
+sets, with ``WAYS`` + 1 tags in each.
+
 Resets
 ~~~~~~
 
@@ -324,6 +338,8 @@ Every run passes ``+verilator+seed+1`` and ends with ``+period_ns=1.9``, as sign
      - the directed tests of the collision cases
    * - ``+test=counterexamples +seed=6``
      - the directed tests of the model checking
+   * - ``+test=replacement +seed=7``
+     - the victim choice and the age update in every set
    * - ``+test=reset +seed=4``, ``+test=reset +seed=5``
      - the resets, at different points of the traffic
 
@@ -482,6 +498,43 @@ The Yosys netlist of the full configuration has 20,865 cells, among them 2,417 r
 2 flops of the reset synchronizer, 8 clock gates and 8 SRAMs, and that of the reduced one 7,575 cells with 997, 502
 and 2 flops, 2 clock gates and 4 SRAMs. These are the smoke test's own mapping, not the flow's synthesis. The
 four netlist runs pass in both configurations (0.74 and 0.29 CPU s).
+
+The ``replacement`` run was added after these figures. It passes in ``make tb-l2`` in 0.26 CPU s and 28,737
+cycles in the full configuration and 0.09 CPU s and 14,776 cycles in the reduced one, and the other runs and the
+line and branch coverage above are unchanged. It is not among the netlist runs.
+
+Signoff's mutants
+~~~~~~~~~~~~~~~~~
+
+Without the ``replacement`` run the bench caught 25 of signoff's 30 mutants in the reduced configuration. Three
+of the survivors changed the age update of a single set (sets 3, 32 and 55) that the other runs never fill and
+touch in the order that shows the fault, and the ``replacement`` run catches them, as it does two such survivors
+of the full configuration (sets 31 and 59). The survivors that remain cannot be told from the RTL by any input
+sequence after a reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - configurations
+     - reason
+   * - ``rtl/l2/l2_lookup.sv`` line 343, bit 0 of ``stage_word_q + 1`` stuck at 1 where neither ``FILL`` nor an
+       operation above it is chosen
+     - both
+     - the word then belongs to a ``REQUEST``, ``DRAIN`` or empty stage, in which it reaches only the address of
+       the disabled data arrays, and the next ``EVICT`` or ``FILL`` sets its own word
+   * - line 481, way 0 of set 44 set to age 1 when way 1 is touched
+     - reduced
+     - with two ways the ages of a set are always 0 and 1, so the way not touched ends at age 1 in any case
+   * - line 475, age of way 1 of set 62 stuck at 1
+     - reduced
+     - with two ways the age of way 1 is the inverse of that of way 0, and the victim and the update of way 0
+       come out the same when it is held at 1
+   * - line 212, way 2 at age 3 left out of ``victim_found``
+     - full
+     - the term alone decides only when way 2 is the oldest way of its set and the other three are reserved, but
+       each of those was touched after way 2 and then taken as a victim while way 2 was valid and older, which
+       the victim rule never does
 
 What is not checked
 -------------------

@@ -21,6 +21,7 @@ TB_L2_RUNS     := test=workload \
                   test=stress+seed=2 \
                   test=collisions+seed=3 \
                   test=counterexamples+seed=6 \
+                  test=replacement+seed=7 \
                   test=reset+seed=4 \
                   test=reset+seed=5
 TB_L2_NETLIST_RUNS := test=workload test=collisions+seed=3 test=counterexamples+seed=6 test=reset+seed=4

@@ -428,6 +428,59 @@
     expect_case(CASE_READ_AFTER_STORE, "write hit followed by a read of the same word");
   endtask
 
+  // replacement in every set
+
+  function automatic int tag_in_way(int set, int way);
+    return int'(model.tags[way][set]);
+  endfunction
+
+  // in round r every set is filled with new lines and its ways are touched back to back, the way (set + r) mod
+  // WAYS last and twice. Only when every set has been touched does each set take a miss and read its lines
+  // again, so the victim and the lines still held follow from the set's own ages.
+  task automatic test_replacement_order();
+    begin_test("replacement order in every set");
+    for (int round = 0; round < WAYS; round++) begin
+      int base = 300 + 10 * round;
+      for (int set = 0; set < SETS; set++) begin
+        int last = (set + round) % WAYS;
+        int order [$];
+        fill_lines(set, base, WAYS, round % 2 == 0 ? 0 : WAYS / 2);
+        wait_settled();
+        for (int way = 0; way < WAYS; way++) if (way != last) order.push_back(way);
+        order.shuffle();
+        order.push_back(last);
+        order.push_back(last);
+        foreach (order[i]) begin
+          if ($urandom_range(2, 0) == 0) write(at(set, tag_in_way(set, order[i]), i % 4), random_strobe());
+          else read(at(set, tag_in_way(set, order[i]), i % 4));
+        end
+        wait_answered();
+      end
+      for (int set = SETS - 1; set >= 0; set--) begin
+        read(at(set, base + WAYS, 0));
+        for (int i = 0; i < WAYS; i++) read(at(set, base + i, 2));
+        wait_answered();
+      end
+    end
+    expect_case(CASE_HIT_READ, "replacement order in every set");
+    expect_case(CASE_HIT_WRITE, "replacement order in every set");
+    expect_case(CASE_ALLOCATE_CLEAN, "replacement order in every set");
+    expect_case(CASE_ALLOCATE_DIRTY, "replacement order in every set");
+  endtask
+
+  task automatic run_replacement();
+    settings(100, 0, 100, 0, 0, 0);
+    test_replacement_order();
+
+    // random traffic over every set, with one tag more than the ways
+    sets_in_use.delete();
+    for (int set = 0; set < SETS; set++) sets_in_use.push_back(set);
+    tags_in_use = WAYS + 1;
+    write_percent = 40;
+    settings(100, 0, 100, 0, 2, 0);
+    traffic(1536);
+  endtask
+
   task automatic run_counterexamples();
     settings(100, 0, 100, 0, 0, 0);
     test_entry_taken_again();
@@ -558,6 +611,8 @@
       "collisions": run_collisions();
 
       "counterexamples": run_counterexamples();
+
+      "replacement": run_replacement();
 
       "reset": run_resets();
 
