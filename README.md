@@ -259,9 +259,9 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    of seed 1 failed signoff's rtl check from the flop names (item 26); the second version names its flops so that
    signoff pairs them by name (`runs/l2-freeze.md`), and rtl passes on all six branches of the release run. The
    baseline of seed 1 fails electrical (42 pins over the slew limit) in both versions.
-22. The reduced L2 configuration has no flow, and its bench catches 25 of 30 of signoff's mutants, below the 85%
-    bar; five of the six survivors are in the replacement-age update and victim choice, probably in sets that the
-    runs never fill (not shown).
+22. The reduced L2 configuration has no flow, so signoff's gatesim check fails on it for want of a netlist. Its
+    bench catches 28 of 30 of signoff's mutants with the replacement run, and the two survivors are equivalent
+    (`runs/l2-mutants.md`).
 23. Whole-die DRC on the new blocks is not done. The flow's deck (`make l2-drc`, `make cpu-drop-drc` and `make
    cpu-drc` in `flow/drc.mk`) finished on the L2 baseline of seed 1 in 4 h 51 min under load (25,739 markers,
    `runs/l2.md`); on the first version's L2 tool branch it was stopped unfinished. On the drop's tool branch of
