@@ -261,7 +261,8 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    baseline of seed 1 fails electrical (42 pins over the slew limit) in both versions.
 22. The reduced L2 configuration has no flow, so signoff's gatesim check fails on it for want of a netlist. Its
     bench catches 28 of 30 of signoff's mutants with the replacement run, and the two survivors are equivalent
-    (`runs/l2-mutants.md`).
+    (`runs/l2-mutants.md`). signoff itself once stopped that mutants check with `Text file busy` when it started a
+    bench script that it had just written; the same run again passed. The fault is in signoff, not in the bench.
 23. Whole-die DRC on the new blocks is not done. The flow's deck (`make l2-drc`, `make cpu-drop-drc` and `make
    cpu-drc` in `flow/drc.mk`) finished on the L2 baseline of seed 1 in 4 h 51 min under load (25,739 markers,
    `runs/l2.md`); on the first version's L2 tool branch it was stopped unfinished. On the drop's tool branch of
