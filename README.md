@@ -264,10 +264,11 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     (`runs/l2-mutants.md`). signoff itself once stopped that mutants check with `Text file busy` when it started a
     bench script that it had just written; the same run again passed. The fault is in signoff, not in the bench.
 23. Whole-die DRC on the new blocks is not done. The flow's deck (`make l2-drc`, `make cpu-drop-drc` and `make
-   cpu-drc` in `flow/drc.mk`) finished on the L2 baseline of seed 1 in 4 h 51 min under load (25,739 markers,
-   `runs/l2.md`); on the first version's L2 tool branch it was stopped unfinished. On the drop's tool branch of
-   seed 1 it was started and had not finished when this was written; it has not run on the release layouts.
-   signoff's sampled drc check passes on every finished branch of both blocks.
+   cpu-drc` in `flow/drc.mk`) finished on the first version's L2 baseline of seed 1 in 4 h 51 min under load
+   (25,739 markers, `runs/l2.md`). On the L2 release layouts it was started on the pair of seed 2 and on the tool
+   branch of seed 1 (two threads each, under a load of about 30) and had not finished when this was written;
+   after three hours the pair had passed about half of the deck's 272 rule outputs. It has not run on the drop's
+   release layouts. signoff's sampled drc check passes on every finished branch of both blocks.
 24. Memory: with nine full-size flow jobs on the 47 GB machine, the kernel killed the release 1.0 core's ECO on
    seed 3 (12.7 GB) and the drop baseline's detailed route (10.6 GB); the drop's detailed routes peak near 14 GB.
    The release targets run all six branches of one block at once (`RELEASE_JOBS=6`) but let at most three L2
