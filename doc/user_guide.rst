@@ -266,8 +266,9 @@ Each command checks all of its inputs, and the whole plan, before it edits anyth
 line ``ndft: error NDFT-nnn: message`` to standard error and exits with status 2. A command that writes a
 database writes it only when all steps have passed, so a failed run leaves no output database. Files that the
 run wrote into ``--out-dir`` before the failure (the stitch's SCANDEF, STIL and report among them) are then not
-valid and must not be used. stitch, restitch, reorder and fix-hold delete the outputs of an earlier run in their
-``--out-dir`` before they start.
+valid and must not be used. stitch, reorder and fix-hold delete the outputs of an earlier run in their
+``--out-dir`` before they start. restitch deletes them once the previous SCANDEF and STIL have passed its checks,
+and refuses an out-dir that holds either file by any path, symbolic links included.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +365,8 @@ A netlist drop is stitched with restitch in place of the stitch, so that pattern
 Flops are matched by name with the previous chains. A flop that keeps its name stays on its chain in its order,
 the neighbours of a flop that is gone are joined, and new flops go to the cheapest positions in a segment of their
 own clock group on a chain below its length quota of L or L - 1. A chain that keeps more flops than its quota
-gives up its last flops, in their order, to other chains. Balance is never traded for stability, and wire length
+gives up the excess to other chains: a whole run of kept flops of exactly that size where a chain with room holds
+its clock group, and otherwise its last flops, in their order. Balance is never traded for stability, and wire length
 comes last. The rules and the report's figures are in the specification's section Netlist drops.
 
 The outputs are those of the stitch, and from then on the restitch's SCANDEF and STIL describe the chains. Each
