@@ -45,10 +45,23 @@ tb: tb-cpu
 
 # the continuous-integration run: the reduced CPU core through the tool's flow, the mini block's netlist drop
 # restitched, the planted faults, unit tests and bench, four jobs at a time, the flows with every core the
-# machine has
+# machine has. The reduced core's route and routed ECO round are the run's critical path, so the other parts run
+# at a lower scheduling priority (CI_SIDE_NICE) and take the cores that the router leaves; each part prints its
+# wall time.
 CI_CORES ?= $(shell nproc)
+CI_SIDE_NICE ?= 10
+CI_SIDE := ci-restitch faults-run test tb-cpu
 ci:
-	$(MAKE) -j4 --output-sync=target ci-reduced ci-restitch faults-run test tb-cpu FLOW_CORES=$(CI_CORES)
+	$(MAKE) -j4 --output-sync=target ci-timed-ci-reduced $(CI_SIDE:%=ci-side-%) FLOW_CORES=$(CI_CORES)
+
+.PHONY: ci-timed-ci-reduced $(CI_SIDE:%=ci-side-%)
+ci-timed-ci-reduced:
+	@start=$$(date +%s); $(MAKE) ci-reduced; status=$$?; \
+	  echo "ci: ci-reduced ended with status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+$(CI_SIDE:%=ci-side-%): ci-side-%:
+	@start=$$(date +%s); nice -n $(CI_SIDE_NICE) $(MAKE) $*; status=$$?; \
+	  echo "ci: $* ended with status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 .PHONY: ci-reduced
 ci-reduced:
