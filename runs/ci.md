@@ -221,3 +221,31 @@ round, 75 minutes here with 4 threads on a loaded machine, against 10 to 11 minu
 cca49a6 and 91bdf3d. This rehearsal therefore shows that `make ci` passes from a fresh clone with a bare
 environment, not how long it takes on a quiet machine; from the earlier quiet rehearsals, whose critical path was
 the same reduced flow, that should be about 20 to 25 minutes.
+
+## CPU time of each part of `make ci` (commit 49bfba8)
+
+The CI run of commit 82a703a passed in 2,747 s (46 minutes). What the CI machine printed is not kept for a run that
+passes, so its core count is not known. To see how much work each part is, the five parts of `make ci` were run
+one after another in a fresh clone of 49bfba8 under `nice -n 19` with `FLOW_CORES=4`, each under `/usr/bin/time`,
+while the drop's and the core's release sets ran beside them (load 30 to 40 on 15 cores). CPU seconds (user and
+system) depend little on that load; wall times here do.
+
+| part | wall (s) | CPU (s) | peak (GB) |
+|---|---:|---:|---:|
+| `test` (unit tests, one process) | 339 | 378 | 0.3 |
+| `tb-cpu` | 54 | 103 | 0.4 |
+| `faults-run` | 1,203 | 1,351 | 1.0 |
+| `ci-restitch` (the mini drop to the clock-tree pass, 10 checks) | 292 | 308 | 0.8 |
+| `ci-reduced` | 2,645 | 7,732 | 5.4 |
+| all | | 9,872 | |
+
+Of `ci-reduced`, the detailed route took 17.9 minutes of wall and 4,032 CPU seconds, and the ECO's two rounds
+811 s, 711 s of it the first round's detailed route (13 shift cells, 0 violations); the second round found
+nothing to repair. The whole run is 165 CPU-minutes of work, 79% of it in the reduced core's branch, and the
+detailed router is the one part that runs on more than one thread. On 15 cores the other parts fit beside the
+reduced core's flow, whose quiet time at 91bdf3d was about 18 minutes; on 8 cores or fewer, the CPU time alone
+is 20 minutes or more.
+
+From commit 1487d94 `make ci` runs the parts beside the reduced core's flow at `nice -n 10` (`CI_SIDE_NICE`), so
+that the router, on the critical path, takes the cores first, and each part prints its wall time and status;
+`.ci/run` prints the machine's core count and memory first. Neither change has been timed in CI yet.
