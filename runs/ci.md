@@ -249,3 +249,26 @@ is 20 minutes or more.
 From commit 1487d94 `make ci` runs the parts beside the reduced core's flow at `nice -n 10` (`CI_SIDE_NICE`), so
 that the router, on the critical path, takes the cores first, and each part prints its wall time and status;
 `.ci/run` prints the machine's core count and memory first. Neither change has been timed in CI yet.
+
+## Rehearsal at commit 818b371: passed, beside the release sets
+
+`bash .ci/run` in a fresh clone (`env -i` with PATH only, an empty HOME, `CI=true`, `CI_CORES=6`, under `nice -n
+5`), while the drop's and the core's release sets ran beside it with two detailed routes or ECOs at a time (load
+7 to 28 on 15 cores). It passed in 2,375 s (39.6 minutes). `.ci/run` printed `ci: 15 cores, 47.2 GB`, and each
+part its own line:
+
+| part | outcome | wall (s) |
+|---|---|---:|
+| `tb-cpu` | passed | 55 |
+| `ci-restitch` | 10 checks passed | 387 |
+| `test` | 1,808 passed | 399 |
+| `faults-run` | 4 of 4 caught | 766 |
+| `ci-reduced` | 12 checks passed | 2,373 |
+
+The reduced core's branch: synth 0.7, floorplan 1.1, place 2.7, stitch 0.2, CTS 1.1, reorder 0.8, fix-hold 0.9,
+grt 1.9, route 13.1 (4,085 CPU seconds, 5.9 GB), ECO 13.6 (3,159 CPU seconds, 6.1 GB; one routed round of 678 s
+for 13 shift cells, and a second round with nothing to repair), final 1.5 minutes, then the checks. Every other
+part had ended 27 minutes before it. The route and the ECO's routed round are 26.7 of its 39.5 minutes; on
+6 threads that are shared with two full-size routes they cannot reach the 5-minute figures of the quiet
+rehearsal at 91bdf3d. This rehearsal shows that the priority change and the new unit test pass from a fresh
+clone; it does not time CI on a quiet machine.
