@@ -51,7 +51,8 @@ The test command is
 
     make ci
 
-which runs, four jobs at a time, the unit tests (`make test`), the CPU core testbench on both configurations
+which runs, four jobs at a time and with the parts beside the reduced core's flow at a lower scheduling priority
+(that flow's route and routed ECO round are the critical path), the unit tests (`make test`), the CPU core testbench on both configurations
 (`make tb-cpu`), the planted faults (`faults-run`: each drawn row of `tests/faults/faults.csv` in its own copy,
 failing unless every one is caught), the reduced CPU core through synthesis, the tool's stitch and
 false-path proof, CTS, the clock-tree pass, routing and the post-route ECO, followed by the chain trace, the proof
@@ -98,7 +99,7 @@ Figures come from the run records in `runs/`, each of which names the commit of 
 | ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; the reorder guards functional setup; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft restitch (netlist drops) | built; runs in `make ci` on a drop of the mini block through the clock-tree pass with 10 checks (141 of 152 flops kept, 140 on their old chain in order, 1 moved), and through routing and the ECO with 12 checks in `make mini-drop`; on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; on the committed seed the drop's tool branch meets bars 1, 2 and 4 beside its baseline, 1.6% smaller, with functional setup -8.4 ps against -5.4 and a total beyond the noise, see known issue 7; in the release checkout the restitch gives the same figures on all three placement seeds. A probe of the built command found six faults, each with a failing case (review rows 14 to 19); all six are fixed with 13 tests from the specification, and the fixed engine writes the release run's plan, SCANDEF, STIL and edits byte for byte on the drop's three seeds | `runs/restitch-mini.md`, `runs/cpu-drop.md`, `doc/design_review.rst` |
 | ndft fix-hold --eco --func-hold-margin | built; restores functional hold after routing to the flow's margin; full size, release run: worst functional hold at FF 3.1 to 14.6 ps (seed 1) and 13.3 to 14.7 ps (seed 3) | `runs/cpu-func-hold.md` |
-| unit tests | 1,806 pass under `make test` at commit 02ba7ee; 1,793 passed in a fresh clone at commit 6733707 (CI rehearsal); without the OpenROAD fix-hold test of `make test-clocktree-openroad` | `runs/ci.md` |
+| unit tests | 1,808 passed in a fresh clone at commit 818b371 (CI rehearsal); without the OpenROAD fix-hold test of `make test-clocktree-openroad` | `runs/ci.md` |
 | planted faults | in `make ci`: F001, F002, F004 and F005 caught, F003 equivalent (rehearsal at c9d4615) | `runs/faults.md` |
 | user guide | written, and followed from a clean checkout on the mini block | `doc/user_guide.rst` |
 | L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; release set run on three seeds from a clean clone: the tool branch meets bars 1 to 4 beside the baseline of each seed, whole-die DRC not finished (below, known issues 21 and 23) | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md`, `runs/release-2.0.md` |
@@ -171,8 +172,11 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    input is over by 1.8 ps, and functional setup at SS moved from +2.8 to -12.0 ps, inside the 17.2 ps of rerun
    noise. Seeds 1 and 2 were not rerun with it. Release 2 is not finished. `make l2-release` ran on a clean clone of
    commit e45dcb7 (`ndft --version` 2.0), resumed once from its stamps after a stop, and finished on all three
-   seeds with the bars above (`runs/release-2.0.md`). `make cpu-drop-release` is running in the same clone. The
-   release 1.0 core with the 2.0 tool has not run.
+   seeds with the bars above (`runs/release-2.0.md`). The drop's set was lost with the machine before it
+   finished; it was started again from a clean clone of commit 49bfba8, beside `make cpu-release` (the release
+   1.0 core with the 2.0 tool), and had finished two tool branches and one baseline when this was written. In
+   that run the baselines' stitches of one work folder raced for one partial Liberty file, and the baseline of
+   seed 3 failed; commit b30df2b fixes the race, and that branch was run again alone.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
    did not touch. On seed 2, `value_q_reg[18]/SE` of a register-file flop loses its access point in every run;
    the ECO routes the named pin's net again after destroying its wires, at most three times, and in the release
@@ -192,7 +196,13 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    it with that element (commit 2523b7b, 15 tests from the specification, the mini block's branch passing its 12
    checks); on seed 3's rerun no scan-out buffer is over the limit, and one scan input is, at 0.3218 ns (item 1). The
    baselines also miss functional setup at SS on every seed (-6.6, -17.2 and -0.03 ps).
-5. CI time: the CI runs of commits 16cb56c and 188cd6e passed in 51 and 55 minutes, against the aim of twenty,
+5. CI time: the CI run of commit 82a703a passed in 46 minutes, and a rehearsal at 818b371 from a fresh clone in
+   39.6 minutes beside two full-size release sets, against the aim of twenty. `make ci` is 165 CPU-minutes of work,
+   79% of it in the reduced core's branch; its detailed route and the ECO's routed round (a whole-die detailed
+   route, item 25) are the critical path, and every other part ended 27 minutes before it in the rehearsal. From
+   commit 1487d94 the other parts run at a lower scheduling priority, and `.ci/run` prints the machine's cores and
+   memory, since what CI prints for a passing run is not kept; neither change has been timed in CI yet
+   (`runs/ci.md`). Earlier: the CI runs of commits 16cb56c and 188cd6e passed in 51 and 55 minutes,
    with the mini drop routed and its ECO run (a whole-die detailed route each, 23 minutes together in CI). From
    commit 10d5427 the mini drop in CI stops after the clock-tree pass and is checked there (10 checks), and its
    routing and ECO run in `make mini-drop` outside CI; the reduced core still routes and runs the ECO in CI. The
@@ -217,8 +227,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    none of the 19 failing endpoints' worst paths passes through such a net: they are the instruction cache's LRU
    age updates, where the baseline misses on the data cache's (`runs/cpu-drop.md`, `flow/scripts/scan_hops.py`,
    `flow/scripts/hop_paths.tcl`). Both slew misses are chain heads fed by the scan-in buffer at the port, 166 and
-   148 um away; a buffer on long hops is not built (it would change the fresh stitches too). Seeds 2 and 3 were stopped in CTS for memory. After the drop, the
-   baseline's repair after CTS took 2 h 40 min.
+   148 um away; a buffer on long hops is not built (it would change the fresh stitches too). In the release
+   rerun from commit 49bfba8 the tool branch of seed 1 gave the same figures to the last digit, and that of seed 2
+   ends at -27.5 ps (total -548.0) with 9 pins over the slew limit; its baseline had not finished, so the drop's
+   noise is still not measured (`runs/release-2.0.md`).
 8. The planted faults' sharing of the reduced flow's early stages rests on the flow's stamps naming every file a
    stage reads; no drawn row uses it yet (`tests/faults/README.md`).
 9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
@@ -267,8 +279,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    cpu-drc` in `flow/drc.mk`) finished on the first version's L2 baseline of seed 1 in 4 h 51 min under load
    (25,739 markers, `runs/l2.md`). On the L2 release layouts it was started on the pair of seed 2 and on the tool
    branch of seed 1 (two threads each, under a load of about 30) and had not finished when this was written;
-   after three hours the pair had passed about half of the deck's 272 rule outputs. It has not run on the drop's
-   release layouts. signoff's sampled drc check passes on every finished branch of both blocks.
+   after three hours the pair had passed about half of the deck's 272 rule outputs. Those layouts were lost with
+   the machine before the runs finished, and must be built again (`make l2-release`). On the drop's release
+   layouts the deck was started on the tool branch of seed 1. signoff's sampled drc check passes on every
+   finished branch of both blocks.
 24. Memory: with nine full-size flow jobs on the 47 GB machine, the kernel killed the release 1.0 core's ECO on
    seed 3 (12.7 GB) and the drop baseline's detailed route (10.6 GB); the drop's detailed routes peak near 14 GB.
    The release targets run all six branches of one block at once (`RELEASE_JOBS=6`) but let at most three L2
@@ -286,3 +300,11 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    routed branch so far. The L2 slice now uses `age_q[0]_reg`; the CPU core keeps the old names because its
    netlist drops are restitched from chains that name its flops that way, so its rtl check still rests on that
    matching.
+27. The post-route ECO can leave routing violations and still pass. On the drop's tool branch of seed 2 (release
+    rerun from commit 49bfba8) each of its three routed rounds ended with 102 violations by the detailed router's
+    own report (85 metal spacing, most between clock roots and the power rails on M1 and M2, 7 end-of-line, and
+    10 shorts, 9 of them on nets of the ECO's delay cells), where the flow's route of that branch ended with 0.
+    The ECO writes the count into its report and goes on; the tool's checks do not read the router, and
+    signoff's router figure (0), drc and lvs checks pass on that layout, so they do not see it either. Bar 3's
+    router count is not met on that branch. The cause is not found, and the ECO does not yet stop on a round that
+    leaves violations (`runs/release-2.0.md`).

@@ -1,7 +1,9 @@
 # Release 2.0 run
 
-Not finished. The L2 slice's release set has finished on all three seeds and its bars are below; the drop's set is
-running, and its bars are not yet shown.
+Not finished. The L2 slice's release set finished on all three seeds and its bars are below. The drop's set was
+lost with the machine before it finished and was started again from a clean clone of commit 49bfba8, beside the
+release 1.0 core's set with the 2.0 tool (last section): two of the drop's tool branches and one of its baselines
+had finished when this was written.
 
 ## Procedure
 
@@ -98,10 +100,65 @@ The drop's placement took 19.0 minutes on the committed seed. `make cpu-drop-rel
 clone at 15:43 UTC, once the L2 set had only its last baseline left, with `RELEASE_JOBS=6` and two route slots
 shared with the L2 set through the same lock files.
 
+## The drop's set and the core's set again, from commit 49bfba8
+
+The machine was replaced before the drop's set finished, and every build folder went with it: the drop's
+half-finished branches, the L2 slice's release layouts and the whole-die DRC runs on them. The L2 bars above stand
+from their run; its layouts would have to be built again for the whole-die DRC.
+
+A fresh clone of commit 49bfba8 (`ndft --version` 2.0; its tool differs from e45dcb7 in `ndft restitch` only, as
+above), with `build/` linked to an empty folder, ran at 19:50 UTC
+
+    make cpu-drop-release RELEASE_JOBS=6
+    nice -n 5 make cpu-release RELEASE_JOBS=3 RELEASE_SLOTS_cpu=1
+
+side by side in the one clone, so that both share the clone's two heavy slots (`flow/scripts/slot.sh`): the core's
+set may hold one of them at most. A script outside the clone stopped the core's waiting routes while one of the
+drop's waited, so the drop went first; it changes no stage's inputs.
+
+At 21:14 the drop's first make stopped scheduling: the stitch of the baseline of seed 3 failed with
+`FileNotFoundError` on `build/cpu/drop/liberty/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib.partial`. The three
+baselines of one work folder stitch at once, and each wrote the test_cell copies of the kit's SEQ Liberty files
+through the same partial file name, so one writer renamed the file that another was about to rename. The release
+1.0 and L2 sets had not met it. Commit b30df2b gives each writer a partial file of its own
+(`flow/scripts/liberty_testcell.py`), with a test that runs six writers at once and failed before the change; the
+copies' text is unchanged. In the clone, which stays at 49bfba8, `make cpu-drop-base-seed3` was run alone at
+21:21 and finished, and each finished branch's signoff was run with the release target's own rule
+(`make .../build/release/cpu-drop/VARIANT.signoff`).
+
+The restitch gives the table above on all three seeds again, and the tool branch of seed 1 gives the first drop
+run's figures to the last digit (area 5,588.2 um2, functional setup at SS -8.4 ps with -111.1 ps in all, 109 ECO
+cells in three rounds, the same two scan inputs over the slew limit), so the flow and the tool repeat on the drop
+too.
+
+| figure | ndft | ndft-seed2 |
+|---|---:|---:|
+| area (um2) | 5,588.2 | 5,474.9 |
+| func setup SS, worst (total) (ps) | -8.4 (-111.1) | -27.5 (-548.0) |
+| func hold SS / FF (ps) | 40.2 / 15.0 | 39.0 / 14.6 |
+| shift hold SS / FF, with the scan inputs (ps) | 25.3 / 9.5 | 22.2 / 9.6 |
+| shift setup SS, chains' own endpoints (ps) | 1,608.6 | 1,734.6 |
+| router violations, signoff's figure | 0 | 0 |
+| router violations left by the ECO's last detailed route | 0 | 102 |
+| ECO cells (rounds) | 109 (3) | 145 (3) |
+| signoff | fails slack, electrical (2 scan inputs) | fails slack, electrical (9 pins) |
+
+The ECO of seed 2's tool branch left 102 violations in each of its three routed rounds (`eco/route_drc_3.rpt`):
+85 metal spacing, most of them on M1 and M2 between clock roots (`clknet_0_core_clock_regs`, the multiplier's
+product clock) and the power rails, 7 end-of-line rules, and 10 shorts, 9 of them between a net of the ECO's own
+delay cells (`ndft_net_ndft_hold_*`) and another net. The flow's route of that branch ended with 0. The ECO reports the
+count and goes on, the tool's 12 checks passed (none of them reads the router), and signoff's router figure is 0
+and its drc and lvs checks pass, so neither sees them. By the router's own report, bar 3's router count is not
+met on this branch. The first round's detailed route took 3,874 s against 1,378 s on seed 1.
+
+Figures come from `flow/scripts/bars.py` on each branch's signoff folder. The baselines of seeds 1 and 2 were
+routing and the baseline of seed 3 was in signoff when this was written; the tool branch of seed 3 was routing, with
+its ECO to follow.
+
 ## Not yet run
 
-- The drop: everything after the restitch is running (`make cpu-drop-release` resumes from the stamps if stopped).
-- Whole-die DRC: started on the L2 pair of seed 2 (`make l2-drc-base-seed2`, `make l2-drc-ndft-seed2`, two
-  threads each) at 15:48; not run on the other L2 layouts or on the drop's.
-- The release 1.0 core with the tool of release 2.0 on all three seeds (`make cpu-release`); seed 3 only was
-  run with the scan-out buffer change (`runs/cpu-sobuf.md`).
+- The drop's baselines and the tool branch of seed 3 (running, above), then the tables and the bars.
+- Whole-die DRC: started on the drop's tool branch of seed 1 at 00:42 UTC; not run on the L2 release layouts,
+  which are lost, nor on the drop's other layouts.
+- The release 1.0 core with the tool of release 2.0 on all three seeds (`make cpu-release`): running beside the
+  drop's set, behind it for the heavy slots; the baseline of seed 2 has finished.
