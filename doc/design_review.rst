@@ -162,3 +162,12 @@ finding always has a test or run that can fail.
      - A tie goes to the group that the segment's PARTITION names where it is one of the tied groups, and
        otherwise to the first flop's group.
      - engine tests of both ties
+   * - 20
+     - The post-route ECO counts the violations that each round's detailed route leaves, reports them and goes on.
+       On the drop's tool branch of seed 2 all three rounds left 102 (10 of them shorts, most on the ECO's own
+       nets), the database was written, and neither the tool's checks nor signoff's router figure saw them.
+     - high
+     - The ECO stops with NDFT-111 once its report is written when the last routed round leaves violations, and
+       the output database is not written; the summary gives ``routing_violations``.
+     - engine tests of a dirty last round, a dirty round followed by an empty one, a dirty second round, and two
+       clean cases; the cause of the violations on that branch is not found

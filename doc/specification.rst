@@ -526,7 +526,10 @@ choice allows, and then the smallest area wins. The slow corner uses the slowest
 and the fast corner the fastest. In an ECO round, fillers are removed and placed again around the new cells, and
 the list holds ``remove_inst`` and ``add_inst`` for each filler that changed. Extraction and each corner's timing
 run in processes of their own. The fix-hold report adds ``shift_timing`` (before and after, per corner) and the
-passes or rounds with the cells added, their times and the router's violations.
+passes or rounds with the cells added, their times and the router's violations. After an ECO, the summary gives
+``routing_violations``, the count that the detailed route of the last round with edits left (a later round with
+nothing to route leaves the wires as they were). When that count is not zero, the ECO stops with NDFT-111 once its
+report is written, and the output database is not written: a layout the router left dirty is not handed on.
 
 Functional hold after routing
 -----------------------------

@@ -765,6 +765,10 @@ def run_report(args):
         "paths_failing": len(shift_paths),
         "step_seconds": {f"{label} {step[label]}": step["total_s"] for step in steps},
     }
+    # the violations of the last routed round stay in the database, since a round with no edits routes nothing
+    routed = [step for step in steps if args.eco and step.get("edits", 0) > 0]
+    if args.eco:
+        summary["routing_violations"] = routed[-1]["routing_violations"] if routed else 0
     report = {
         "format": "ndft-report",
         "version": 1,
@@ -784,6 +788,10 @@ def run_report(args):
     _write(os.path.join(args.out_dir, "report.txt"), report_text(report, label, plural))
     print(f"ndft: {summary['command']}: {summary['cells_added']} delay cells "
           f"({summary['area_added_um2']:.4f} um2), {len(shift_paths)} shift paths failing")
+    if summary.get("routing_violations"):
+        raise NdftError(111, f"the detailed route of {label} {routed[-1][label]} left "
+                             f"{summary['routing_violations']} routing violations "
+                             f"(route_drc_{routed[-1][label]}.rpt); the report is written, the database is not")
     return 0
 
 

@@ -51,11 +51,12 @@ class ChoiceRun:
         assert path.is_file(), f"choice_1.json was not written\n{self.choose.describe()}"
         return json.loads(path.read_text())
 
-    def report(self, final_data):
+    def report(self, final_data, steps=None):
         final_path = self.folder / "timing_final.json"
         final_path.write_text(json.dumps(final_data, indent=1) + "\n")
         edits = sum(1 for line in self.edits_path.read_text().splitlines() if line.strip() and line[0] != "#")
         # an ECO round is given as round:edits:timing:placement:routing:violations
-        steps = f"1:{edits}:2.0:1.0:30.0:0" if self.eco else f"1:{edits}:0.5"
+        if steps is None:
+            steps = f"1:{edits}:2.0:1.0:30.0:0" if self.eco else f"1:{edits}:0.5"
         steps = ["--eco", "--steps", steps] if self.eco else ["--steps", steps]
         return run_module(["report", "--final", final_path, "--out-dir", self.out_dir] + steps, self.out_dir)
