@@ -306,5 +306,8 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     10 shorts, 9 of them on nets of the ECO's delay cells), where the flow's route of that branch ended with 0.
     The ECO writes the count into its report and goes on; the tool's checks do not read the router, and
     signoff's router figure (0), drc and lvs checks pass on that layout, so they do not see it either. Bar 3's
-    router count is not met on that branch. The cause is not found, and the ECO does not yet stop on a round that
-    leaves violations (`runs/release-2.0.md`).
+    router count is not met on that branch. The cause is not found; a DRT-1231 retry (item 2) ran in one of the
+    drop's ECOs before the count was first seen, and is the first suspect. From commit e1168c0 the ECO stops
+    with NDFT-111 when its last routed round leaves violations, writes its report (with `routing_violations` in
+    the summary) and no database (review row 20, 5 engine tests that failed before the change); the release runs
+    in this record were made with the tool before it (`runs/release-2.0.md`).
