@@ -548,7 +548,9 @@ routing, and the report still counts it below the margin. Each round is a detail
 which took 134 of the 157 seconds of the first round in the mini block's run under `Reports`_.
 ``flow/scripts/route_layers.tcl`` is the CPU flow's route script. The out-dir also holds ``choice_<n>.json``,
 ``edits_<n>.tcl``, ``round_<n>.spef``, ``timing_<n>_slow.json`` and ``timing_<n>_fast.json`` for each round, and
-``route_drc_<n>.rpt`` for each round that routed.
+``route_drc_<n>.rpt`` for each round that routed. When the last round that routed leaves violations in its
+``route_drc_<n>.rpt``, the command writes its report and stops with NDFT-111 without writing ``--out-db``; the
+routed database it started from is unchanged.
 
 With ``--func-hold-margin`` each round also times functional mode at both corners. Every input pin with a
 functional hold check that is below the margin at either corner gets delay cells chosen as for a scan input,
