@@ -174,9 +174,12 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    commit e45dcb7 (`ndft --version` 2.0), resumed once from its stamps after a stop, and finished on all three
    seeds with the bars above (`runs/release-2.0.md`). The drop's set was lost with the machine before it
    finished; it was started again from a clean clone of commit 49bfba8, beside `make cpu-release` (the release
-   1.0 core with the 2.0 tool), and had finished two tool branches and one baseline when this was written. In
-   that run the baselines' stitches of one work folder raced for one partial Liberty file, and the baseline of
-   seed 3 failed; commit b30df2b fixes the race, and that branch was run again alone.
+   1.0 core with the 2.0 tool), and had finished the pair of seed 1, the baseline of seed 3 and the tool branch of
+   seed 2 when this was written; the baseline of seed 2 was routing again after the kernel killed its route for
+   memory, the tool branch of seed 3 was routing, and the core's set was stopped to leave it the slot (both
+   resume from their stamps). In that run the baselines' stitches of one work folder raced for one partial
+   Liberty file, and the baseline of seed 3 failed; commit b30df2b fixes the race, and that branch was run again
+   alone.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
    did not touch. On seed 2, `value_q_reg[18]/SE` of a register-file flop loses its access point in every run;
    the ECO routes the named pin's net again after destroying its wires, at most three times, and in the release
@@ -228,9 +231,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    age updates, where the baseline misses on the data cache's (`runs/cpu-drop.md`, `flow/scripts/scan_hops.py`,
    `flow/scripts/hop_paths.tcl`). Both slew misses are chain heads fed by the scan-in buffer at the port, 166 and
    148 um away; a buffer on long hops is not built (it would change the fresh stitches too). In the release
-   rerun from commit 49bfba8 the tool branch of seed 1 gave the same figures to the last digit, and that of seed 2
-   ends at -27.5 ps (total -548.0) with 9 pins over the slew limit; its baseline had not finished, so the drop's
-   noise is still not measured (`runs/release-2.0.md`).
+   rerun from commit 49bfba8 both branches of seed 1 gave the same figures to the last digit; the baseline of seed
+   3 ends at +5.7 ps, and the tool branch of seed 2 at -27.5 ps (total -548.0) with 9 pins over the slew limit and
+   102 routing violations left by its ECO (item 27). Its own baseline had not finished, so the drop's noise rests
+   on two baselines (11.1 ps, total 20.7 ps) and bar 3 is not shown as met (`runs/release-2.0.md`).
 8. The planted faults' sharing of the reduced flow's early stages rests on the flow's stamps naming every file a
    stage reads; no drawn row uses it yet (`tests/faults/README.md`).
 9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
@@ -281,8 +285,8 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    branch of seed 1 (two threads each, under a load of about 30) and had not finished when this was written;
    after three hours the pair had passed about half of the deck's 272 rule outputs. Those layouts were lost with
    the machine before the runs finished, and must be built again (`make l2-release`). On the drop's release
-   layouts the deck was started on the tool branch of seed 1. signoff's sampled drc check passes on every
-   finished branch of both blocks.
+   layouts the deck was started on the tool branch of seed 1 and stopped in a memory shortage; it has not
+   finished on any of them. signoff's sampled drc check passes on every finished branch of both blocks.
 24. Memory: with nine full-size flow jobs on the 47 GB machine, the kernel killed the release 1.0 core's ECO on
    seed 3 (12.7 GB) and the drop baseline's detailed route (10.6 GB); the drop's detailed routes peak near 14 GB.
    The release targets run all six branches of one block at once (`RELEASE_JOBS=6`) but let at most three L2

@@ -2,8 +2,8 @@
 
 Not finished. The L2 slice's release set finished on all three seeds and its bars are below. The drop's set was
 lost with the machine before it finished and was started again from a clean clone of commit 49bfba8, beside the
-release 1.0 core's set with the 2.0 tool (last section): two of the drop's tool branches and one of its baselines
-had finished when this was written.
+release 1.0 core's set with the 2.0 tool (last section): two of the drop's tool branches and two of its baselines
+had finished when this was written, and the core's set was stopped to make room for the drop.
 
 ## Procedure
 
@@ -126,39 +126,55 @@ copies' text is unchanged. In the clone, which stays at 49bfba8, `make cpu-drop-
 21:21 and finished, and each finished branch's signoff was run with the release target's own rule
 (`make .../build/release/cpu-drop/VARIANT.signoff`).
 
-The restitch gives the table above on all three seeds again, and the tool branch of seed 1 gives the first drop
-run's figures to the last digit (area 5,588.2 um2, functional setup at SS -8.4 ps with -111.1 ps in all, 109 ECO
-cells in three rounds, the same two scan inputs over the slew limit), so the flow and the tool repeat on the drop
-too.
+The restitch gives the table above on all three seeds again. The tool branch of seed 1 and the baseline of seed 1
+give the first drop run's figures to the last digit (`runs/cpu-drop.md`: areas 5,588.2 and 5,678.0 um2,
+functional setup at SS -8.4 ps with -111.1 in all and -5.4 with -20.7, 109 ECO cells in three rounds, the same two
+scan inputs over the slew limit), so the flow and the tool repeat on the drop too.
 
-| figure | ndft | ndft-seed2 |
-|---|---:|---:|
-| area (um2) | 5,588.2 | 5,474.9 |
-| func setup SS, worst (total) (ps) | -8.4 (-111.1) | -27.5 (-548.0) |
-| func hold SS / FF (ps) | 40.2 / 15.0 | 39.0 / 14.6 |
-| shift hold SS / FF, with the scan inputs (ps) | 25.3 / 9.5 | 22.2 / 9.6 |
-| shift setup SS, chains' own endpoints (ps) | 1,608.6 | 1,734.6 |
-| router violations, signoff's figure | 0 | 0 |
-| router violations left by the ECO's last detailed route | 0 | 102 |
-| ECO cells (rounds) | 109 (3) | 145 (3) |
-| signoff | fails slack, electrical (2 scan inputs) | fails slack, electrical (9 pins) |
+Figures from `flow/scripts/bars.py` on each branch's signoff folder, in ps unless named; functional figures leave
+out the scan inputs and the latch input, shift hold is read with them:
+
+| figure | base | ndft | base-seed3 | ndft-seed2 |
+|---|---:|---:|---:|---:|
+| longest chain (L = 261) | 271 | 261 | 271 | 261 |
+| area (um2) | 5,678.0 | 5,588.2 | 5,589.7 | 5,474.9 |
+| func setup SS, worst (total) | -5.4 (-20.7) | -8.4 (-111.1) | 5.7 (0) | -27.5 (-548.0) |
+| func hold SS / FF | 39.7 / 5.4 | 40.2 / 15.0 | 39.6 / 8.5 | 39.0 / 14.6 |
+| shift hold SS / FF, with the scan inputs | 33.4 / 5.4 | 25.3 / 9.5 | 26.4 / 8.5 | 22.2 / 9.6 |
+| shift setup SS, chains' own endpoints | 1,684.2 | 1,608.6 | 1,745.1 | 1,734.6 |
+| router violations, signoff's figure | 0 | 0 | 0 | 0 |
+| router violations left by the ECO's last detailed route | | 0 | | 102 |
+| ECO cells (rounds) | | 109 (3) | | 145 (3) |
+| signoff | fails slack | fails slack, electrical (2 scan inputs) | fails electrical (101 pins) | fails slack, electrical (9 pins) |
+
+Seed 1 is the one whole pair so far: bars 1, 2 and 4 are met, area is 1.6% below the baseline, functional setup
+at SS is 3.0 ps worse in its worst endpoint and 90.4 ps worse in total. The two baselines finished so far spread by
+11.1 ps in the worst slack and 20.7 ps in the total; the total on seed 1 is beyond that, so bar 3 is not shown as
+met. The tool branch of seed 2 is 22.1 ps below the worse of the two baselines, but its own baseline has not
+finished (below). The longest chains come from `flow/scripts/stage_report.py` on the stitched databases.
 
 The ECO of seed 2's tool branch left 102 violations in each of its three routed rounds (`eco/route_drc_3.rpt`):
 85 metal spacing, most of them on M1 and M2 between clock roots (`clknet_0_core_clock_regs`, the multiplier's
 product clock) and the power rails, 7 end-of-line rules, and 10 shorts, 9 of them between a net of the ECO's own
-delay cells (`ndft_net_ndft_hold_*`) and another net. The flow's route of that branch ended with 0. The ECO reports the
-count and goes on, the tool's 12 checks passed (none of them reads the router), and signoff's router figure is 0
-and its drc and lvs checks pass, so neither sees them. By the router's own report, bar 3's router count is not
-met on this branch. The first round's detailed route took 3,874 s against 1,378 s on seed 1.
+delay cells (`ndft_net_ndft_hold_*`) and another net. The flow's route of that branch ended with 0. The ECO
+reports the count and goes on, the tool's 12 checks passed (none of them reads the router), and signoff's router
+figure is 0 and its drc and lvs checks pass, so neither sees them. By the router's own report, bar 3's router
+count is not met on this branch. Its first round's detailed route took 3,874 s against 1,378 s on seed 1, and one
+of the drop's ECO rounds met DRT-1231 on a register-file flop's SE pin and routed that net again, as on the
+release 1.0 core's seed 2. From commit e1168c0 the ECO stops with NDFT-111 on such a round and writes no database
+(review row 20); the branches here were made by the tool before it.
 
-Figures come from `flow/scripts/bars.py` on each branch's signoff folder. The baselines of seeds 1 and 2 were
-routing and the baseline of seed 3 was in signoff when this was written; the tool branch of seed 3 was routing, with
-its ECO to follow.
+At 01:18 UTC the kernel killed the detailed route of the drop's baseline of seed 2 for memory (13.9 GB, 40
+minutes in): two detailed routes, two signoff runs and a whole-die DRC were running together. The core's set,
+which could not have finished in this session behind the drop, was stopped at 01:47 to free its slot, keeping its
+stamps (only its baseline of seed 2 had finished), and `make cpu-drop-base-seed2` was run again alone at 01:49.
+The whole-die DRC on the drop's tool branch of seed 1, started at 00:42, was stopped in the same memory shortage.
 
 ## Not yet run
 
-- The drop's baselines and the tool branch of seed 3 (running, above), then the tables and the bars.
-- Whole-die DRC: started on the drop's tool branch of seed 1 at 00:42 UTC; not run on the L2 release layouts,
-  which are lost, nor on the drop's other layouts.
-- The release 1.0 core with the tool of release 2.0 on all three seeds (`make cpu-release`): running beside the
-  drop's set, behind it for the heavy slots; the baseline of seed 2 has finished.
+- The drop's baseline of seed 2 (routing again) and its tool branch of seed 3 (routed, its ECO to follow),
+  then `make cpu-drop-release` for the tables. Both resume from their stamps.
+- Whole-die DRC: not finished on any release layout of the drop (the one run was stopped for memory) and not run
+  on the L2 release layouts, which are lost.
+- The release 1.0 core with the tool of release 2.0 on all three seeds (`make cpu-release`): stopped with its
+  baseline of seed 2 finished; it resumes from its stamps.
