@@ -291,7 +291,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    seed 3 (12.7 GB) and the drop baseline's detailed route (10.6 GB); the drop's detailed routes peak near 14 GB.
    The release targets run all six branches of one block at once (`RELEASE_JOBS=6`) but let at most three L2
    or two CPU-core detailed routes and routed ECOs run at a time (`FLOW_HEAVY_SLOTS`, lock files taken by
-   `flow/scripts/slot.sh`); two blocks' release sets at once are not safe.
+   `flow/scripts/slot.sh`); two blocks' release sets at once are not safe. Even within the two slots, two
+   detailed routes (14 GB each), two signoff runs and a whole-die DRC (up to 7 GB) together ran the machine out
+   of memory in the release rerun from commit 49bfba8, and the kernel killed a route; signoff runs and DRC are
+   not counted by the slots.
 25. Each routed round of the post-route ECO is a whole detailed route of the block: 65 minutes for the L2 slice's
    first round under load, and a second routed round for one functional hold cell. This is most of the tool
    branch's time after routing, in CI too. The ECO already routes incrementally (its global routing between
