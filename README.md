@@ -150,6 +150,23 @@ read with them. Noise is the spread over the run's three baselines.
 signoff fails slack only on every tool branch (-5.6, -2.0 and -2.3 ps). The baselines fail slack on seeds 1 and
 3, and the baseline of seed 1 also fails electrical (42 slew pins).
 
+### Bars on the core after the drop (release 2.0 rerun, clone of commit 49bfba8, not finished)
+
+From `runs/release-2.0.md`: the seed 1 pair, the baseline of seed 3 and the tool branch of seed 2 had finished;
+the baseline of seed 2 and the tool branch of seed 3 had not. Slacks in ps from signoff at SS and FF with the 5%
+derate, from `flow/scripts/bars.py`; noise is the spread of the two finished baselines.
+
+| bar | base / ndft seed 1 | ndft seed 2 | base seed 3 | noise | state |
+|---|---:|---:|---:|---:|---|
+| 1 longest chain (L = 261) | 271 / 261 | 261 | 271 | | met |
+| 2 shift hold SS / FF | 33.4 / 5.4, 25.3 / 9.5 | 22.2 / 9.6 | 26.4 / 8.5 | | met: no violation |
+| 3 func setup SS, worst (total) | -5.4 (-20.7) / -8.4 (-111.1) | -27.5 (-548.0) | 5.7 (0) | 11.1 (20.7) | not met on seed 1 (total beyond the noise); seed 2 has no baseline yet |
+| 3 func hold FF | 5.4 / 15.0 | 14.6 | 8.5 | | met |
+| 3 area (um2) | 5,678.0 / 5,588.2 | 5,474.9 | 5,589.7 | | met on seed 1 (-1.6%) |
+| 3 router violations | 0 / 0 | 102 by the ECO's own route report (signoff's figure 0) | 0 | | not met on seed 2 (known issue 27) |
+| 4 trace, proof, shift simulation, replays | 12 passed | 12 passed | | | met |
+| kept flops on their old chain in order | 3,781 of 3,781 | 3,781 of 3,781 | | | 0 runs split, 0 moved |
+
 ### Bars on the reduced core (commits e5143cd and d04c180)
 
 | bar | base (noise) | ndft | state |
