@@ -164,6 +164,15 @@ of the drop's ECO rounds met DRT-1231 on a register-file flop's SE pin and route
 release 1.0 core's seed 2. From commit e1168c0 the ECO stops with NDFT-111 on such a round and writes no database
 (review row 20); the branches here were made by the tool before it.
 
+Read afterwards on that branch's databases: of the 102 markers, 38 lie within 2 um of one of the 615 delay cells
+that fix-hold and the ECO placed, and the median distance is 3.2 um, so they are not all at the ECO's cells. The
+clock roots named in the markers were routed again by the ECO's detailed route: the wires of
+`clknet_0_core_clock_regs`, `clknet_0_u_muldiv.step_clk` and two others differ between the flow's routed database
+(`5_route_flow.odb`) and the ECO's (`5_route.odb`), with 200 and 370 wire steps before against 144 and 294 after,
+although the ECO does not touch those nets itself. The ECO calls `detailed_route` with its report path only, while
+the flow's route passes this branch's `-or_seed` and `-or_k`; whether that or the DRT-1231 retry leaves the
+router unable to clear these markers was not tried.
+
 At 01:18 UTC the kernel killed the detailed route of the drop's baseline of seed 2 for memory (13.9 GB, 40
 minutes in): two detailed routes, two signoff runs and a whole-die DRC were running together. The core's set,
 which could not have finished in this session behind the drop, was stopped at 01:47 to free its slot, keeping its
