@@ -152,18 +152,19 @@ signoff fails slack only on every tool branch (-5.6, -2.0 and -2.3 ps). The base
 
 ### Bars on the core after the drop (release 2.0 rerun, clone of commit 49bfba8, not finished)
 
-From `runs/release-2.0.md`: the seed 1 pair, the baseline of seed 3 and the tool branch of seed 2 had finished;
-the baseline of seed 2 and the tool branch of seed 3 had not. Slacks in ps from signoff at SS and FF with the 5%
-derate, from `flow/scripts/bars.py`; noise is the spread of the two finished baselines.
+From `runs/release-2.0.md`: the pairs of seeds 1 and 2 and the baseline of seed 3 had finished; the tool branch of
+seed 3 had not. Slacks in ps from signoff at SS and FF with the 5% derate, from `flow/scripts/bars.py`. Functional
+figures leave out the scan inputs and the lockup latch's input; shift hold is read with them. Noise is the spread
+of the three baselines.
 
-| bar | base / ndft seed 1 | ndft seed 2 | base seed 3 | noise | state |
+| bar | base / ndft seed 1 | base / ndft seed 2 | base seed 3 | noise | state |
 |---|---:|---:|---:|---:|---|
-| 1 longest chain (L = 261) | 271 / 261 | 261 | 271 | | met |
-| 2 shift hold SS / FF | 33.4 / 5.4, 25.3 / 9.5 | 22.2 / 9.6 | 26.4 / 8.5 | | met: no violation |
-| 3 func setup SS, worst (total) | -5.4 (-20.7) / -8.4 (-111.1) | -27.5 (-548.0) | 5.7 (0) | 11.1 (20.7) | not met on seed 1 (total beyond the noise); seed 2 has no baseline yet |
-| 3 func hold FF | 5.4 / 15.0 | 14.6 | 8.5 | | met |
-| 3 area (um2) | 5,678.0 / 5,588.2 | 5,474.9 | 5,589.7 | | met on seed 1 (-1.6%) |
-| 3 router violations | 0 / 0 | 102 by the ECO's own route report (signoff's figure 0) | 0 | | not met on seed 2 (known issue 27) |
+| 1 longest chain (L = 261) | 271 / 261 | 271 / 261 | 271 | | met |
+| 2 shift hold SS / FF | 33.4 / 5.4, 25.3 / 9.5 | 23.6 / 8.0, 22.2 / 9.6 | 26.4 / 8.5 | 9.8 / 3.1 | met: no violation |
+| 3 func setup SS, worst (total) | -5.4 (-20.7) / -8.4 (-111.1) | 1.2 (0) / -27.5 (-548.0) | 5.7 (0) | 11.1 (20.7) | not met: totals beyond the noise on both seeds, seed 2's worst too (known issue 7) |
+| 3 func hold FF | 5.4 / 15.0 | 9.3 / 14.6 | 8.5 | 3.9 | met |
+| 3 area (um2) | 5,678.0 / 5,588.2 | 5,565.8 / 5,474.9 | 5,589.7 | 112.2 | met (-1.6% on both) |
+| 3 router violations | 0 / 0 | 0 / 102 by the ECO's own route report (signoff's figure 0) | 0 | | not met on seed 2 (known issue 27) |
 | 4 trace, proof, shift simulation, replays | 12 passed | 12 passed | | | met |
 | kept flops on their old chain in order | 3,781 of 3,781 | 3,781 of 3,781 | | | 0 runs split, 0 moved |
 
@@ -191,10 +192,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    commit e45dcb7 (`ndft --version` 2.0), resumed once from its stamps after a stop, and finished on all three
    seeds with the bars above (`runs/release-2.0.md`). The drop's set was lost with the machine before it
    finished; it was started again from a clean clone of commit 49bfba8, beside `make cpu-release` (the release
-   1.0 core with the 2.0 tool), and had finished the pair of seed 1, the baseline of seed 3 and the tool branch of
-   seed 2 when this was written; the baseline of seed 2 was routing again after the kernel killed its route for
-   memory, the tool branch of seed 3 was routing, and the core's set was stopped to leave it the slot (both
-   resume from their stamps). In that run the baselines' stitches of one work folder raced for one partial
+   1.0 core with the 2.0 tool), and had finished the pairs of seeds 1 and 2 and the baseline of seed 3 when this
+   was written (the baseline of seed 2 routed again alone after the kernel killed its route for memory); the
+   tool branch of seed 3 was in its ECO, and the core's set was stopped to leave the drop its slot (both resume
+   from their stamps). In that run the baselines' stitches of one work folder raced for one partial
    Liberty file, and the baseline of seed 3 failed; commit b30df2b fixes the race, and that branch was run again
    alone.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
@@ -249,9 +250,11 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    `flow/scripts/hop_paths.tcl`). Both slew misses are chain heads fed by the scan-in buffer at the port, 166 and
    148 um away; a buffer on long hops is not built (it would change the fresh stitches too). In the release
    rerun from commit 49bfba8 both branches of seed 1 gave the same figures to the last digit; the baseline of seed
-   3 ends at +5.7 ps, and the tool branch of seed 2 at -27.5 ps (total -548.0) with 9 pins over the slew limit and
-   102 routing violations left by its ECO (item 27). Its own baseline had not finished, so the drop's noise rests
-   on two baselines (11.1 ps, total 20.7 ps) and bar 3 is not shown as met (`runs/release-2.0.md`).
+   3 ends at +5.7 ps; on seed 2 the baseline ends at +1.2 ps and the tool branch at -27.5 ps (total -548.0, 52
+   endpoints) with 9 pins over the slew limit and 102 routing violations left by its ECO (item 27). Against the
+   three baselines' noise of 11.1 ps (total 20.7 ps), the totals of both finished pairs and seed 2's worst slack
+   are beyond it, so bar 3's functional setup is not met on the drop (`runs/release-2.0.md`). The tool branch of
+   seed 3 had not finished.
 8. The planted faults' sharing of the reduced flow's early stages rests on the flow's stamps naming every file a
    stage reads; no drawn row uses it yet (`tests/faults/README.md`).
 9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
