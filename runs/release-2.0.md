@@ -2,8 +2,8 @@
 
 Not finished. The L2 slice's release set finished on all three seeds and its bars are below. The drop's set was
 lost with the machine before it finished and was started again from a clean clone of commit 49bfba8, beside the
-release 1.0 core's set with the 2.0 tool (last section): the drop's pairs of seeds 1 and 2 and its baseline of
-seed 3 had finished when this was written, and the core's set was stopped to make room for the drop.
+release 1.0 core's set with the 2.0 tool (last section). The drop's set finished on all three seeds; the core's
+set was stopped to make room for it, and started again at 02:42 UTC.
 
 ## Procedure
 
@@ -134,25 +134,29 @@ scan inputs over the slew limit), so the flow and the tool repeat on the drop to
 Figures from `flow/scripts/bars.py` on each branch's signoff folder, in ps unless named; functional figures leave
 out the scan inputs and the latch input, shift hold is read with them:
 
-| figure | base | ndft | base-seed2 | ndft-seed2 | base-seed3 | noise |
-|---|---:|---:|---:|---:|---:|---:|
-| longest chain (L = 261) | 271 | 261 | 271 | 261 | 271 | |
-| area (um2) | 5,678.0 | 5,588.2 | 5,565.8 | 5,474.9 | 5,589.7 | 112.2 |
-| func setup SS, worst (total) | -5.4 (-20.7) | -8.4 (-111.1) | 1.2 (0) | -27.5 (-548.0) | 5.7 (0) | 11.1 (20.7) |
-| func hold SS / FF | 39.7 / 5.4 | 40.2 / 15.0 | 39.1 / 9.3 | 39.0 / 14.6 | 39.6 / 8.5 | 0.6 / 3.9 |
-| shift hold SS / FF, with the scan inputs | 33.4 / 5.4 | 25.3 / 9.5 | 23.6 / 8.0 | 22.2 / 9.6 | 26.4 / 8.5 | 9.8 / 3.1 |
-| shift setup SS, chains' own endpoints | 1,684.2 | 1,608.6 | 1,748.3 | 1,734.6 | 1,745.1 | 64.1 |
-| router violations, signoff's figure | 0 | 0 | 0 | 0 | 0 | |
-| router violations left by the ECO's last detailed route | | 0 | | 102 | | |
-| ECO cells (rounds) | | 109 (3) | | 145 (3) | | |
-| signoff | fails slack | fails slack, electrical (2 scan inputs) | fails electrical (14 pins) | fails slack, electrical (9 pins) | fails electrical (101 pins) | |
+| figure | base | ndft | base-seed2 | ndft-seed2 | base-seed3 | ndft-seed3 | noise |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| longest chain (L = 261) | 271 | 261 | 271 | 261 | 271 | 261 | |
+| area (um2) | 5,678.0 | 5,588.2 | 5,565.8 | 5,474.9 | 5,589.7 | 5,496.6 | 112.2 |
+| func setup SS, worst (total) | -5.4 (-20.7) | -8.4 (-111.1) | 1.2 (0) | -27.5 (-548.0) | 5.7 (0) | -0.4 (-0.4) | 11.1 (20.7) |
+| func hold SS / FF | 39.7 / 5.4 | 40.2 / 15.0 | 39.1 / 9.3 | 39.0 / 14.6 | 39.6 / 8.5 | 39.0 / 14.2 | 0.6 / 3.9 |
+| shift hold SS / FF, with the scan inputs | 33.4 / 5.4 | 25.3 / 9.5 | 23.6 / 8.0 | 22.2 / 9.6 | 26.4 / 8.5 | 30.5 / 9.5 | 9.8 / 3.1 |
+| shift setup SS, chains' own endpoints | 1,684.2 | 1,608.6 | 1,748.3 | 1,734.6 | 1,745.1 | 1,713.3 | 64.1 |
+| router violations, signoff's figure | 0 | 0 | 0 | 0 | 0 | 0 | |
+| router violations left by the ECO's last detailed route | | 0 | | 102 | | 0 | |
+| ECO cells (rounds) | | 109 (3) | | 145 (3) | | 102 (3) | |
+| tool's checks | | 12 passed | | 12 passed | | 12 passed | |
+| signoff | fails slack | fails slack, electrical (2 scan inputs) | fails electrical (14 pins) | fails slack, electrical (9 pins) | fails electrical (101 pins) | fails slack (-0.4 ps, 1 endpoint) | |
 
-Noise is the spread of the three baselines. Two seeds have whole pairs. On both, bars 1, 2 and 4 are met and the
-tool branch is 1.6% smaller than its baseline (5,588.2 against 5,678.0 and 5,474.9 against 5,565.8 um2). Bar 3's
-functional setup at SS is not met on either: seed 1 is 3.0 ps worse in its worst endpoint, inside the 11.1 ps of
+Noise is the spread of the three baselines. The set finished on all three seeds: after the tool branch of seed 3
+ended its signoff at 03:02 UTC, `make cpu-drop-release` ran again and wrote the tables at 03:03
+(`runs/release-2.0/cpu-drop-tables.md`). Bars 1, 2 and 4 are met on every seed, and every tool branch is 1.6 to
+1.7% smaller than its baseline. Bar 3's functional setup at SS is met on seed 3 only (-0.4 ps against +5.7, 6.1 ps
+worse and 0.4 ps in total, inside the noise). Seed 1 is 3.0 ps worse in its worst endpoint, inside the 11.1 ps of
 noise, but 90.4 ps worse in total, beyond the 20.7 ps; seed 2 is 28.7 ps worse in its worst endpoint and 548.0 ps
 in total, both beyond the noise, with 52 endpoints failing where its baseline has none. Functional hold at FF is
-better on both seeds (15.0 and 14.6 ps against 5.4 and 9.3). The tool branch of seed 3 had not finished. The longest chains come from `flow/scripts/stage_report.py` on the stitched databases.
+better on every seed (15.0, 14.6 and 14.2 ps against 5.4, 9.3 and 8.5). Bar 3's router count is not met on seed 2
+(below). The longest chains come from `flow/scripts/stage_report.py` on the stitched databases.
 
 The ECO of seed 2's tool branch left 102 violations in each of its three routed rounds (`eco/route_drc_3.rpt`):
 85 metal spacing, most of them on M1 and M2 between clock roots (`clknet_0_core_clock_regs`, the multiplier's
@@ -182,10 +186,8 @@ The whole-die DRC on the drop's tool branch of seed 1, started at 00:42, was sto
 
 ## Not yet run
 
-- The drop's tool branch of seed 3 (in its ECO when this was written), then `make
-  cpu-drop-release` for the tables; it resumes from its stamps. The baseline of seed 2 was routed again alone
-  (30.7 minutes, 0 violations) and finished at 02:32 UTC.
 - Whole-die DRC: not finished on any release layout of the drop (the one run was stopped for memory) and not run
   on the L2 release layouts, which are lost.
-- The release 1.0 core with the tool of release 2.0 on all three seeds (`make cpu-release`): stopped with its
-  baseline of seed 2 finished; it resumes from its stamps.
+- The release 1.0 core with the tool of release 2.0 on all three seeds (`make cpu-release`): stopped at 01:47 with
+  its baseline of seed 2 finished, started again at 02:42, and not finished when this was written; it resumes
+  from its stamps.
