@@ -150,23 +150,25 @@ read with them. Noise is the spread over the run's three baselines.
 signoff fails slack only on every tool branch (-5.6, -2.0 and -2.3 ps). The baselines fail slack on seeds 1 and
 3, and the baseline of seed 1 also fails electrical (42 slew pins).
 
-### Bars on the core after the drop (release 2.0 rerun, clone of commit 49bfba8, not finished)
+### Bars on the core after the drop (release 2.0 rerun, clone of commit 49bfba8)
 
-From `runs/release-2.0.md`: the pairs of seeds 1 and 2 and the baseline of seed 3 had finished; the tool branch of
-seed 3 had not. Slacks in ps from signoff at SS and FF with the 5% derate, from `flow/scripts/bars.py`. Functional
-figures leave out the scan inputs and the lockup latch's input; shift hold is read with them. Noise is the spread
-of the three baselines.
+From `runs/release-2.0.md`: `make cpu-drop-release` finished on all three seeds (tables in
+`runs/release-2.0/cpu-drop-tables.md`). Slacks in ps from signoff at SS and FF with the 5% derate, from
+`flow/scripts/bars.py`. Functional figures leave out the scan inputs and the lockup latch's input; shift hold is
+read with them. Noise is the spread of the three baselines.
 
-| bar | base / ndft seed 1 | base / ndft seed 2 | base seed 3 | noise | state |
+| bar | base / ndft seed 1 | base / ndft seed 2 | base / ndft seed 3 | noise | state |
 |---|---:|---:|---:|---:|---|
-| 1 longest chain (L = 261) | 271 / 261 | 271 / 261 | 271 | | met |
-| 2 shift hold SS / FF | 33.4 / 5.4, 25.3 / 9.5 | 23.6 / 8.0, 22.2 / 9.6 | 26.4 / 8.5 | 9.8 / 3.1 | met: no violation |
-| 3 func setup SS, worst (total) | -5.4 (-20.7) / -8.4 (-111.1) | 1.2 (0) / -27.5 (-548.0) | 5.7 (0) | 11.1 (20.7) | not met: totals beyond the noise on both seeds, seed 2's worst too (known issue 7) |
-| 3 func hold FF | 5.4 / 15.0 | 9.3 / 14.6 | 8.5 | 3.9 | met |
-| 3 area (um2) | 5,678.0 / 5,588.2 | 5,565.8 / 5,474.9 | 5,589.7 | 112.2 | met (-1.6% on both) |
-| 3 router violations | 0 / 0 | 0 / 102 by the ECO's own route report (signoff's figure 0) | 0 | | not met on seed 2 (known issue 27) |
-| 4 trace, proof, shift simulation, replays | 12 passed | 12 passed | | | met |
-| kept flops on their old chain in order | 3,781 of 3,781 | 3,781 of 3,781 | | | 0 runs split, 0 moved |
+| 1 longest chain (L = 261) | 271 / 261 | 271 / 261 | 271 / 261 | | met |
+| 2 shift hold SS / FF | 33.4 / 5.4, 25.3 / 9.5 | 23.6 / 8.0, 22.2 / 9.6 | 26.4 / 8.5, 30.5 / 9.5 | 9.8 / 3.1 | met: no violation |
+| 3 func setup SS, worst (total) | -5.4 (-20.7) / -8.4 (-111.1) | 1.2 (0) / -27.5 (-548.0) | 5.7 (0) / -0.4 (-0.4) | 11.1 (20.7) | met on seed 3 only; seeds 1 (total) and 2 beyond the noise (known issue 7) |
+| 3 func hold FF | 5.4 / 15.0 | 9.3 / 14.6 | 8.5 / 14.2 | 3.9 | met |
+| 3 area (um2) | 5,678.0 / 5,588.2 | 5,565.8 / 5,474.9 | 5,589.7 / 5,496.6 | 112.2 | met (-1.6 to -1.7%) |
+| 3 router violations | 0 / 0 | 0 / 102 by the ECO's own route report (signoff's figure 0) | 0 / 0 | | not met on seed 2 (known issue 27) |
+| 3 DRC | signoff's drc passes | passes | passes | | whole-die deck not run (known issue 23) |
+| 4 trace, proof, shift simulation, replays | 12 passed | 12 passed | 12 passed | | met |
+| 4 equivalence with scan off (signoff logic) | pass | pass | pass | | met |
+| kept flops on their old chain in order | 3,781 of 3,781 | 3,781 of 3,781 | 3,781 of 3,781 | | 0 runs split, 0 moved |
 
 ### Bars on the reduced core (commits e5143cd and d04c180)
 
@@ -192,10 +194,9 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    commit e45dcb7 (`ndft --version` 2.0), resumed once from its stamps after a stop, and finished on all three
    seeds with the bars above (`runs/release-2.0.md`). The drop's set was lost with the machine before it
    finished; it was started again from a clean clone of commit 49bfba8, beside `make cpu-release` (the release
-   1.0 core with the 2.0 tool), and had finished the pairs of seeds 1 and 2 and the baseline of seed 3 when this
-   was written (the baseline of seed 2 routed again alone after the kernel killed its route for memory); the
-   tool branch of seed 3 was in its ECO, and the core's set was stopped to leave the drop its slot (both resume
-   from their stamps). In that run the baselines' stitches of one work folder raced for one partial
+   1.0 core with the 2.0 tool), and finished on all three seeds with the bars above (the baseline of seed 2
+   routed again alone after the kernel killed its route for memory). The core's set was stopped to leave the
+   drop its slot, started again, and had not finished when this was written (it resumes from its stamps). In that run the baselines' stitches of one work folder raced for one partial
    Liberty file, and the baseline of seed 3 failed; commit b30df2b fixes the race, and that branch was run again
    alone.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
@@ -253,8 +254,8 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    3 ends at +5.7 ps; on seed 2 the baseline ends at +1.2 ps and the tool branch at -27.5 ps (total -548.0, 52
    endpoints) with 9 pins over the slew limit and 102 routing violations left by its ECO (item 27). Against the
    three baselines' noise of 11.1 ps (total 20.7 ps), the totals of both finished pairs and seed 2's worst slack
-   are beyond it, so bar 3's functional setup is not met on the drop (`runs/release-2.0.md`). The tool branch of
-   seed 3 had not finished.
+   are beyond it, so bar 3's functional setup is not met on seeds 1 and 2; on seed 3 the tool branch ends at
+   -0.4 ps against +5.7, inside the noise (`runs/release-2.0.md`).
 8. The planted faults' sharing of the reduced flow's early stages rests on the flow's stamps naming every file a
    stage reads; no drawn row uses it yet (`tests/faults/README.md`).
 9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
