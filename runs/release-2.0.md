@@ -1,6 +1,7 @@
 # Release 2.0 run
 
-Not finished. The L2 slice's release set finished on all three seeds and its bars are below. The drop's set was
+Not finished: the whole-die DRC and the release 1.0 core with the 2.0 tool are still open. The L2 slice's release
+set finished on all three seeds and its bars are below. The drop's set was
 lost with the machine before it finished and was started again from a clean clone of commit 49bfba8, beside the
 release 1.0 core's set with the 2.0 tool (last section). The drop's set finished on all three seeds; the core's
 set was stopped to make room for it, and started again at 02:42 UTC.
