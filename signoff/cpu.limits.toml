@@ -21,10 +21,8 @@ load_ff = 2
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_biu.u_req_fifo.write_gray_q_reg", "u_biu.u_req_fifo.read_gray_q_reg",
-        "u_biu.u_rsp_fifo.write_gray_q_reg", "u_biu.u_rsp_fifo.read_gray_q_reg",
-        "u_biu.u_req_fifo.write_bin_q_reg", "u_biu.u_req_fifo.read_bin_q_reg",
-        "u_biu.u_rsp_fifo.write_bin_q_reg", "u_biu.u_rsp_fifo.read_bin_q_reg"]
-reason = "Gray-coded FIFO pointers into two-flop synchronizers; synthesis keeps a pointer's top bit in the binary count, which it equals"
+        "u_biu.u_rsp_fifo.write_gray_q_reg", "u_biu.u_rsp_fifo.read_gray_q_reg"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

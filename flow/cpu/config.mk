@@ -53,7 +53,7 @@ export SRAM_COLUMNS = {left u_fetch.u_icache.g_way[0].u_data u_fetch.u_icache.g_
                         u_dcache.g_way[1].u_data u_dcache.g_way[1].u_tag}
 endif
 
-# scan: the FIFO pointers' synchronizer stages stay plain flops, the spare register stays as it is
-export SYNCHRONIZER_FLOPS = *.u_sync_rptr.* *.u_sync_wptr.*
+# scan: the FIFO pointers' and the core-domain resets' synchronizer stages stay plain flops, the spare register stays as it is
+export SYNCHRONIZER_FLOPS = *.u_sync_rptr.* *.u_sync_wptr.* u_core_reset_sync.* u_link_reset_sync.*
 export DONT_TOUCH_FLOPS = u_spare.spare_q_reg*
 export SCAN_CHAINS = 16

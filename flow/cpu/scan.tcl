@@ -14,8 +14,8 @@ ndft::set_scan_cell -masters SDFL* -scan_in SI -scan_enable SE -output QN
 ndft::set_lockup_cells -low DLLx1_ASAP7_75t_R -high DHLx1_ASAP7_75t_R
 ndft::set_buffer_cell BUFx2_ASAP7_75t_R
 
-# flops left off: the FIFO pointers' synchronizer stages and the dont-touch spares
-ndft::set_synchronizer -instances {*.u_sync_rptr.* *.u_sync_wptr.*}
+# flops left off: the FIFO pointers' and the core-domain resets' synchronizer stages and the dont-touch spares
+ndft::set_synchronizer -instances {*.u_sync_rptr.* *.u_sync_wptr.* u_core_reset_sync.* u_link_reset_sync.*}
 ndft::set_dont_touch_policy exclude
 
 # shift-hold repair after CTS and routing

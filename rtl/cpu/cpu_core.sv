@@ -70,14 +70,18 @@ module cpu_core #(
   logic bus_sync_rst_n;
   logic rst_n;
 
-  reset_sync u_core_reset_sync (
+  // Both core-domain synchronizers assert at a rising edge of core_clk, since their outputs reach logic that feeds
+  // the request bookkeeping and the FIFO state, which a core reset leaves running. The bus-domain synchronizer
+  // asserts at once, so that the bus ports are gated from the moment bus_rst_n falls; its output reaches only flops
+  // that it resets and the ports.
+  reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset_sync (
     .clk      (core_clock),
     .rst_n_in (core_rst_n),
     .test_mode(test_mode),
     .rst_n_out(core_sync_rst_n)
   );
 
-  reset_sync u_link_reset_sync (
+  reset_sync #(.ASYNC_ASSERT(1'b0)) u_link_reset_sync (
     .clk      (core_clock),
     .rst_n_in (bus_rst_n),
     .test_mode(test_mode),
