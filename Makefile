@@ -18,6 +18,8 @@ include tb/l2/bench.mk
 -include tests/faults/faults.mk
 include tests/cases/drop/mini/drop.mk
 
+$(foreach block,$(RESET_CHECK_BLOCKS),$(eval $(call reset_check_block,$(block))))
+
 # unit tests of the tool; the fix-hold test on the mini block needs its CTS database, so it has a target of
 # its own
 test:
@@ -65,6 +67,7 @@ $(CI_SIDE:%=ci-side-%): ci-side-%:
 
 .PHONY: ci-reduced
 ci-reduced:
+	$(MAKE) cpu-reduced-reset-check
 	$(MAKE) cpu-reduced-ndft-run
 	$(MAKE) cpu-reduced-ndft-checks
 

@@ -347,8 +347,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``bus_rst_n`` are asynchronous, active-low inputs. Each passes through a reset synchronizer in
-every domain it resets: the flops of the synchronizer are asserted asynchronously and released by two clock
-edges. Every other flop in the block is reset synchronously from a synchronizer output, or not at all.
+every domain it resets. Every other flop in the block is reset synchronously from a synchronizer output, or not at
+all.
 
 .. list-table::
    :header-rows: 1
@@ -356,19 +356,36 @@ edges. Every other flop in the block is reset synchronously from a synchronizer 
    * - synchronizer
      - input
      - clock
+     - asserts
+     - releases
      - resets
    * - ``u_core_reset_sync``
      - ``core_rst_n``
      - ``core_clk`` rising
+     - at the second or third rising edge after the input falls
+     - at the second or third rising edge after the input rises
      - the pipeline, the caches and the core side of the bus interface except its FIFO state
    * - ``u_link_reset_sync``
      - ``bus_rst_n``
      - ``core_clk`` rising
+     - at the second or third rising edge after the input falls
+     - at the second or third rising edge after the input rises
      - everything in the core domain, the FIFO pointers and request bookkeeping included
    * - ``u_bus_reset_sync``
      - ``bus_rst_n``
      - ``bus_clk`` rising
+     - at once
+     - at the second rising edge after the input rises
      - the bus domain
+
+The two core-domain synchronizers pass the input through two plain flops, so their outputs change only at a rising
+edge of ``core_clk``. Their outputs reach, through logic, flops that a core reset leaves running (the request
+bookkeeping, the request FIFO's write pointers and its storage). An output that changed between edges could reach
+some of these flops in time and others not, and a request would be half taken. The bus-domain synchronizer is
+cleared asynchronously, so that the bus ports are gated at once (see Ports in reset). Its output reaches only the
+two ports and flops that it resets. ``make cpu-reset-check`` (and ``cpu-reduced-reset-check``,
+``cpu-drop-reset-check``) lists, in the synthesized netlist in functional mode, every path from an asynchronous
+clear through its arc to a data pin of a flop that this reset does not reset, and fails on any.
 
 While ``test_mode`` is 1, each synchronizer output is replaced by its raw reset pin, so that the tester controls
 reset directly.
@@ -388,7 +405,9 @@ address 0x0000_0000 when the reset is released.
 The bus domain keeps running, and so does the request bookkeeping of the core side of the bus interface. Every
 request that entered the request FIFO before the reset is still sent on the bus, writes included, and its
 response is taken from the bus and discarded. A request is either sent whole or not at all, so a write-back that
-was cut short by the reset leaves only some words of its line written to memory. The core may issue new requests
+was cut short by the reset leaves only some words of its line written to memory. A request enters the request FIFO
+in the ``core_clk`` cycle in which its cache presents it, unless the FIFO is full or 16 requests (8 reduced) are
+outstanding, and a write-back presents its four words in consecutive cycles. The core may issue new requests
 as soon as the reset is released, and they follow the old ones in bus order. No transfer is lost or duplicated.
 
 Bus reset alone
@@ -405,7 +424,7 @@ Ports in reset
 No port accepts or presents a transfer while the logic behind it is in reset. ``bus_req_valid`` and
 ``bus_rsp_ready`` are gated with the output of ``u_bus_reset_sync``, so they are low from the moment
 ``bus_rst_n`` is asserted until the synchronizer has released (the second rising edge of ``bus_clk`` after
-``bus_rst_n`` rises) and a falling edge of ``bus_clk`` has followed. A response that the memory presents during
+``bus_rst_n`` rises) and a falling edge of ``bus_clk`` has followed, at which ``bus_rsp_ready`` rises. A response that the memory presents during
 that time waits, as the protocol requires.
 
 Memory map
@@ -566,8 +585,8 @@ cycle.
    * - cache miss
      - the line fill, and first a write-back if the victim line is dirty
    * - FENCE
-     - a scan of every set of the data cache (64 cycles), each dirty line's write-back, and the wait for every
-       outstanding response
+     - one cycle and a scan of every set of the data cache (65 cycles), each dirty line's write-back, and the wait
+       for every outstanding response
 
 In the full configuration a multiply forms two partial products (the first operand times the low 16 and the
 high 17 bits of the second, both extended to 33 bits by signedness) in execute and adds them in the memory
@@ -587,7 +606,8 @@ hit and every fill.
 
 The instruction cache is read-only. On a miss it fetches the line, four words in address order, writes each word
 into the victim way as it arrives, then reads the set again. A fill that has started always completes, even when
-a taken branch has made its line unneeded.
+a taken branch has made its line unneeded. After a taken branch or jump, a fill can also start for the line of
+either of the next two instructions.
 
 The data cache is write-back and write-allocate. A load hit returns its data from the memory stage. A store hit
 merges its bytes into the word that its lookup read, writes the whole word back to the hit way in the same cycle
@@ -623,7 +643,7 @@ Scan structure
 --------------
 
 Every flop is written so that synthesis maps it to a plain rising- or falling-edge flop with, where it has a reset,
-a synchronous reset in its data path, except the six flops of the reset synchronizers. Plain flops have scan
+a synchronous reset in its data path, except the two flops of the bus-domain reset synchronizer. Plain flops have scan
 twins in the kit (``SDFH`` and ``SDFL``), and the flow swaps them after synthesis.
 
 .. list-table::
@@ -646,9 +666,11 @@ twins in the kit (``SDFH`` and ``SDFL``), and the flow swaps them after synthesi
        ``u_biu.u_req_fifo.u_sync_rptr`` and ``u_biu.u_rsp_fifo.u_sync_wptr`` on ``core_clk``, each with flops
        ``stage1_q`` and ``stage2_q``, 4 bits wide (3 in the reduced configuration)
      - plain rising-edge flops
-   * - reset synchronizer
-     - ``u_core_reset_sync``, ``u_link_reset_sync``, ``u_bus_reset_sync``, each with flops ``stage1_q`` and
-       ``stage2_q``
+   * - reset synchronizer, core domain
+     - ``u_core_reset_sync``, ``u_link_reset_sync``, each with flops ``stage1_q`` and ``stage2_q``
+     - plain rising-edge flops
+   * - reset synchronizer, bus domain
+     - ``u_bus_reset_sync``, with flops ``stage1_q`` and ``stage2_q``
      - ``DFFASRHQNx1_ASAP7_75t_R`` (asynchronous reset)
    * - dont-touch flops
      - ``u_spare.spare_q[3:0]``, marked ``keep`` in the RTL

@@ -60,3 +60,21 @@ endef
 $(eval $(call ndft_block,mini,$(FLOW_ROOT)/flow/mini/scan.tcl,$(FLOW_ROOT)/tests/cases/mini/mini.sdc))
 $(eval $(call ndft_block,cpu-reduced,$(FLOW_ROOT)/flow/cpu/scan.tcl,$(FLOW_ROOT)/flow/cpu/cpu_core.sdc))
 $(eval $(call ndft_block,cpu,$(FLOW_ROOT)/flow/cpu/scan.tcl,$(FLOW_ROOT)/flow/cpu/cpu_core.sdc))
+
+# Asynchronous reset assertion: every path from a live asynchronous clear or preset, through its arc, to a data
+# pin of a register that this reset does not reset, in the synthesized netlist in functional mode
+# (flow/scripts/reset_assert_check.tcl). The check fails when it lists a path or cannot run. Evaluated in the
+# Makefile, after every block's work folder is defined.
+RESET_CHECK_BLOCKS := cpu cpu-reduced cpu-drop l2
+RESET_CHECK_CASE := test_mode 0 scan_en 0
+define reset_check_block
+.PHONY: $(1)-reset-check
+$(1)-reset-check: $(FLOW_WORK_$(1))/stamps/place/synth.done
+	@mkdir -p $(FLOW_WORK_$(1))/checks
+	RESET_CHECK_LIBERTY='$(NDFT_LIBERTY)' RESET_CHECK_NETLIST=$(call flow_results,$(1),place)/1_synth.v \
+	  RESET_CHECK_TOP=$(FLOW_DESIGN_$(1)) RESET_CHECK_CASE='$(RESET_CHECK_CASE)' \
+	  RESET_CHECK_REPORT=$(FLOW_WORK_$(1))/checks/reset_assert.tsv \
+	  sta -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/reset_assert_check.tcl \
+	  > $(FLOW_WORK_$(1))/checks/reset_assert.log 2>&1; status=$$$$?; \
+	  grep -v '^Warning' $(FLOW_WORK_$(1))/checks/reset_assert.log; exit $$$$status
+endef
