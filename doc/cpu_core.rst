@@ -756,10 +756,14 @@ The following flops are left off the chains.
      - full
      - reduced
      - reason
-   * - ``stage1_q`` and ``stage2_q`` of the reset synchronizers
-     - 6
-     - 6
+   * - ``stage1_q`` and ``stage2_q`` of the bus-domain reset synchronizer
+     - 2
+     - 2
      - they have an asynchronous reset, and the kit has no scan flop with one
+   * - ``stage1_q`` and ``stage2_q`` of the core-domain reset synchronizers
+     - 4
+     - 4
+     - they are synchronizer stages, left off for the reason given in the next row
    * - ``stage1_q`` and ``stage2_q`` of the two-flop synchronizers
      - 32
      - 24

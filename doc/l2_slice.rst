@@ -409,7 +409,7 @@ Core-side protocol
 
 Requests and responses are two valid/ready channels, and a transfer happens at a rising edge of ``slice_clk``
 where valid and ready are both high. Once presented, a request or a response is held unchanged until it is
-taken. Every request receives exactly one response, writes included. A request's identifier must differ from the
+taken. A request not yet taken may be withdrawn while ``slice_rst_n`` is asserted. Every request receives exactly one response, writes included. A request's identifier must differ from the
 identifier of every request that has been taken and not yet answered.
 
 ``req_ready`` is high while the request queue has a free entry. It does not depend on ``req_valid`` or on any
@@ -493,12 +493,11 @@ applies in this list:
        ``FILL`` words 1 to 3 after ``FILL`` word 0
      - the operation in the lookup stage needs it
    * - 2
-     - ``DRAIN`` of the lowest-numbered MSHR with an unanswered target
-     - its line is in its fill buffer, counting out the target that a ``DRAIN`` in the lookup stage answers in this
-       cycle
+     - ``DRAIN`` of the lowest-numbered MSHR in ``DRAIN`` with an unanswered target
+     - such an MSHR exists, counting out the target that a ``DRAIN`` in the lookup stage answers in this cycle
    * - 3
-     - ``FILL`` word 0 of the lowest-numbered MSHR whose targets are all answered
-     - its line is in its fill buffer and the same count is zero
+     - ``FILL`` word 0 of the lowest-numbered MSHR in ``DRAIN`` whose targets are all answered
+     - such an MSHR exists, by the same count
    * - 4
      - ``REQUEST``: the head of the request queue, or the entry after it if the request in the lookup stage
        completes in this cycle

@@ -124,8 +124,6 @@ Where the specification leaves a cycle open, the model takes these readings:
 
    * - point
      - reading
-   * - when an MSHR's line is in its fill buffer, for choosing ``DRAIN`` and ``FILL``
-     - in state ``DRAIN``, that is, from the rising edge after the falling edge that wrote the fourth beat
    * - a hit read or write, or a ``DRAIN``, with the response queue full
      - no state changes; a hit write then has no ``STORE``
    * - the beat of a write-back loaded into the memory port
