@@ -17,6 +17,7 @@ include model/l2/model.mk
 include tb/l2/bench.mk
 -include tests/faults/faults.mk
 include tests/cases/drop/mini/drop.mk
+include tests/cases/crossing_plant/plant.mk
 
 $(foreach block,$(RESET_CHECK_BLOCKS),$(eval $(call reset_check_block,$(block))))
 
