@@ -333,7 +333,8 @@ Clocks
      - both, through the muxes
      - every flop while ``test_mode`` is 1
 
-Each functional clock passes through a ``clock_mux`` that selects ``test_clk`` while ``test_mode`` is 1. The two
+Each functional clock may run at its period or slower, at any ratio to the other. Each passes through a
+``clock_mux`` that selects ``test_clk`` while ``test_mode`` is 1. The two
 clock domains are asynchronous, and every signal that crosses between them goes through an asynchronous FIFO or
 a reset synchronizer.
 
@@ -390,8 +391,9 @@ clear through its arc to a data pin of a flop that this reset does not reset, an
 While ``test_mode`` is 1, each synchronizer output is replaced by its raw reset pin, so that the tester controls
 reset directly.
 
-A reset must be held asserted for at least four cycles of ``bus_clk`` (8 ns) with both functional clocks
-running. At power-up both resets must be asserted, because the request bookkeeping that survives a core reset is
+A reset must be held asserted for at least four cycles of ``bus_clk`` and three cycles of ``core_clk``, with both
+functional clocks running. The three cycles let the core-domain write pointer of the request FIFO be cleared
+before the bus side leaves reset and samples it. At power-up both resets must be asserted, because the request bookkeeping that survives a core reset is
 cleared only by ``bus_rst_n``. Registers of the register file and of the datapath are not reset. After a reset their contents are
 unknown, and a program must write a register before it reads it.
 

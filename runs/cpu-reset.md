@@ -1,0 +1,99 @@
+# Core-domain reset assertion on a clock edge
+
+## Cause
+
+Up to commit b282019 all three reset synchronizers of the CPU core were cleared asynchronously by their input.
+The outputs of the two core-domain ones (`u_core_reset_sync`, `u_link_reset_sync`) reach through logic only
+(`rst_n = core_sync_rst_n && link_rst_n`, `can_push`, `push`) the D pins of flops that a core reset leaves
+running: the request bookkeeping of `cpu_biu` (`outstanding_q`, `stale_q`, `kind_write_q`, `kind_q`) and the
+request FIFO's write pointers and storage. A core reset that falls late in a `core_clk` cycle could reach some of
+them before the next edge and not others, so a request could be taken by the FIFO and not counted, or counted and
+not taken. A zero-delay simulation applies the reset to every flop at once, and OpenSTA with its default finds no
+path through a clear arc, so neither the bench nor signoff showed it.
+
+## Fix
+
+From commit 029bcd8 the core-domain synchronizers pass the reset through two plain flops (`reset_sync` with
+`ASYNC_ASSERT` clear), so the core domain sees an assertion only at a rising edge of `core_clk`. The bus-domain
+synchronizer keeps its asynchronous clear, which gates the bus ports at once; its output reaches only the two
+ports and flops that it resets. The new plain stages are left off the chains as synchronizer stages, so the
+chains keep their flops and the drop's restitch inputs (`flow/cpu/release-1.0`) still apply.
+
+## The check
+
+`flow/scripts/reset_assert_check.tcl` (OpenSTA, `sta_preset_clear_arcs_enabled`, `test_mode` and `scan_en` at 0)
+lists every path from a live asynchronous clear or preset, through its arc, to a data pin of a register that this
+reset does not reset, and fails on any (`make cpu-reset-check` and the like, in `make ci-reduced` for the
+reduced core). On the synthesized netlists:
+
+| netlist | live asynchronous pins | register data pins reached | listed |
+|---|---:|---:|---:|
+| reduced core, RTL of b282019 | 6 | 1,987 | 1,420 (718 from `u_core_reset_sync`, 702 from `u_link_reset_sync`) |
+| reduced core, RTL of 029bcd8 | 2 | 27 | 0 |
+| full core, RTL of 029bcd8 (release clone) | 2 | 35 | 0 |
+| L2 slice | 2 | 1,152 | 11 |
+
+Before the fix the list holds every flop that the issue names, for example
+
+    u_core_reset_sync.stage2_q_reg  u_core_reset_sync.stage2_q_reg/RESETN  u_biu.outstanding_q_reg[0]/D
+    u_core_reset_sync.stage2_q_reg  u_core_reset_sync.stage2_q_reg/RESETN  u_biu.stale_q_reg[0]/D
+    u_core_reset_sync.stage2_q_reg  u_core_reset_sync.stage2_q_reg/RESETN  u_biu.u_req_fifo.write_bin_q_reg[0]/D
+
+The L2 slice's 11 are memory-port flops (`read_sent_index_q`, `sending_word_q`, `sending_index_q`) that its one
+reset does not reset. Each is read only behind a flag that the reset clears (`read_sent_q`, `sending_q`) and is
+loaded at the edge that sets that flag, and nothing in the slice survives its reset, so a value that such a path
+leaves in them is never used. This was read from the RTL, not proved. The slice was not changed, and `make l2-reset-check` fails.
+
+The unit tests (`tests/unit/test_reset_assert_check.py`, 20 tests on eight small netlists of kit cells) were
+written from the check's specification. One of them failed on the first version of the script: a cell left out
+of the Liberty files became a black box, cut the path, and the check passed. The script now fails when an
+instance has no Liberty cell.
+
+## The crossing entry
+
+signoff's `synchroniser` entry named the four binary counts whole, and signoff reads a register's name as every
+bit. The shared limits now name the Gray pointers, and each configuration's file the one top bit that synthesis
+keeps in the binary count (`[3]` full and drop, `[2]` reduced). `make crossing-plant` moves the D pin of
+`u_biu.u_req_fifo.u_sync_wptr.stage1_q_reg[0]` from the Gray pointer to `write_bin_q_reg[0]` in a copy of the
+reduced core's routed tool branch (layout of commit 029bcd8) and runs signoff's crossing check on it:
+
+| limits | crossings | item |
+|---|---|---|
+| committed | fail | `unlisted/func: 1 crossings with no [[crossing]] entry: u_biu.u_req_fifo.write_bin_q_reg[0] (core_clk) to u_biu.u_req_fifo.u_sync_wptr.stage1_q_reg[0] (bus_clk)` |
+| binary counts named whole, as before | pass | the planted crossing is taken by the old entry |
+
+On the same layout without the plant the crossing check passes with the committed limits.
+
+A first version of the target depended on the reduced branch's final stamp. Called outside the branch's own make,
+it gave the stitch stages empty arguments, so their stamps were rewritten and would have redone the branch; the
+stamps were written back from the branch's own arguments, and the target now reads the layout without a
+dependency.
+
+## Least reset length
+
+A core-domain assertion now takes effect at a clock edge, up to three rising edges of `core_clk` after the pin
+falls, so a reset shorter than that in a slow core clock can be missed or seen late. A copy of the bench outside
+the tree, with a test that asserts one reset in mid-traffic for max(4 `bus_clk` cycles, N `core_clk` cycles) at
+a chosen offset after a rising `core_clk` edge and checks that every request that the memory takes is the oldest
+one pushed and not yet sent, was run on the RTL of commit 029bcd8 in the full and reduced configurations (756
+runs, Verilator, zero delay). The copy is not committed, since the specification's limit is what it settles.
+
+| core_clk (ns) | bus_clk (ns) | N for a bus reset | result | core reset alone |
+|---|---|---|---|---|
+| 1.0, 2.5 | 2.006 | 1 to 5 | pass | pass |
+| 10, 14, 20 | 2.006 | 1, 2 | fail on every seed: a request of the earlier run reaches the bus after the bus reset | pass at N = 1 |
+| 10, 14, 20 | 2.006 | 3, 4, 5 | pass | pass |
+| 16 (8 times slower) | 2.0 | 2 / 3, 4 | fail / pass | pass |
+| 1.0 | 7, 8 (7 and 8 times slower) | 1 | pass | pass |
+
+With N = 2 the link synchronizer clears the core side's write pointer at the third rising `core_clk` edge after
+the pin falls, while the bus side, released two `bus_clk` edges after the pin rises, can first sample the old
+pointer against a read pointer of 0 and send old entries again. Three `core_clk` cycles put that edge inside the
+reset, with at least two `bus_clk` cycles of margin. A core reset alone touches no pointer and needs one edge.
+The specification's limit is now four cycles of `bus_clk` and three of `core_clk`. The bench's own runs use
+pulses of 4 to 12 `bus_clk` cycles, which meet that limit at the rated clocks only; at a 20 ns `core_clk` they fail
+as the limit predicts. With the synchronizers of commit b282019, the case of a 20 ns `core_clk` and an 8 ns bus
+reset failed in the same way, and two `core_clk` cycles were enough. Runs with `bus_clk` at exactly 2.000 ns
+and the pin edge on a falling `bus_clk` edge failed the bench's port check in the step of the assertion, a race
+of the bench's check with the asynchronous clear of the ports; with the edge 0.1 ns later they pass. The drop
+configuration was not run.
