@@ -54,7 +54,8 @@ The test command is
 which runs, four jobs at a time and with the parts beside the reduced core's flow at a lower scheduling priority
 (that flow's route and routed ECO round are the critical path), the unit tests (`make test`), the CPU core testbench on both configurations
 (`make tb-cpu`), the planted faults (`faults-run`: each drawn row of `tests/faults/faults.csv` in its own copy,
-failing unless every one is caught), the reduced CPU core through synthesis, the tool's stitch and
+failing unless every one is caught), the reduced CPU core through synthesis, the reset assertion check on its
+synthesized netlist (`make cpu-reduced-reset-check`), the tool's stitch and
 false-path proof, CTS, the clock-tree pass, routing and the post-route ECO, followed by the chain trace, the proof
 on the routed netlist, the shift simulation and the replay of every pass (`make ci-reduced`), and a netlist drop
 of the mini block (`make ci-restitch`, in `build/ci-restitch/`). The drop (`tests/cases/drop/mini/`) is
@@ -80,6 +81,8 @@ Full-size runs are one target each, outside CI:
 | `make l2-release` | the same set on the L2 slice (`build/release/l2/`) |
 | `make cpu-drop-release` | the same set on the core after the netlist drop that adds a third data-cache way (`build/release/cpu-drop/`). Its tool branches restitch from the release 1.0 chains (`flow/cpu/release-1.0`), and its tables add each restitch's stability figures |
 | `make release` | the three release sets in turn, the core first |
+| `make cpu-reset-check`, `make cpu-drop-reset-check`, `make l2-reset-check` | the reset assertion check on a block's synthesized netlist: every path from an asynchronous clear, through its arc, to a data pin of a flop that this reset does not reset (`flow/scripts/reset_assert_check.tcl`) |
+| `make crossing-plant` | after `make ci-reduced`: signoff's crossing check on a copy of the reduced layout with a low binary pointer bit planted into a synchronizer, which must fail with the committed limits and pass with the binary counts named whole |
 | `make cpu-drc`, `make l2-drc`, `make cpu-drop-drc` | the flow's KLayout deck on the whole die of every variant of a block (`make l2-drc-base` for one), its markers mapped to cells and nets, and the comparison of each tool branch with the baseline of its seed (`build/<block>/.../drc/compare.md`) |
 
 The L2 slice and the core after the drop have the same branch targets, named `l2-...` and `cpu-drop-...`
@@ -87,12 +90,16 @@ The L2 slice and the core after the drop have the same branch targets, named `l2
 
 ## Status
 
-Figures come from the run records in `runs/`, each of which names the commit of the files it ran.
+Figures come from the run records in `runs/`, each of which names the commit of the files it ran. From commit
+029bcd8 the CPU core's two core-domain reset synchronizers assert at a clock edge (`runs/cpu-reset.md`). The
+reduced core's bars below come from that RTL. The full-size core's and the drop's bars come from layouts of the
+RTL before it; their release sets with the new RTL were started and had not finished when this was written
+(known issue 28).
 
 | part | state | evidence |
 |---|---|---|
 | specification, review table | written | `doc/specification.rst`, `doc/design_review.rst` |
-| CPU core RTL and testbench | written; 7 runs pass on both configurations, line coverage 99.0% (full) and 99.6% (reduced), 26 of 30 and 18 of 20 signoff mutants caught | `doc/testbench.rst` |
+| CPU core RTL and testbench | written; core-domain resets assert at a clock edge, and `make cpu-reduced-reset-check` (in CI) lists no path from an asynchronous clear to a flop that the reset leaves running, against 1,420 data pins before the change; 7 runs pass on the full, reduced and drop configurations at commit 029bcd8; line coverage 99.0% (full) and 99.6% (reduced), 26 of 30 and 18 of 20 signoff mutants caught | `doc/testbench.rst` |
 | stock-stitcher baseline | routed on the reduced core and on three placement seeds of the full-size core; signoff timing, layout, logic and decks run on the committed seed | `runs/cpu-full.md` |
 | ndft stitch, replay, trace, simgen | built; run on both configurations | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft func-paths | built; proves every scan input of both configurations false in functional mode | `doc/specification.rst` |
@@ -170,17 +177,24 @@ read with them. Noise is the spread of the three baselines.
 | 4 equivalence with scan off (signoff logic) | pass | pass | pass | | met |
 | kept flops on their old chain in order | 3,781 of 3,781 | 3,781 of 3,781 | 3,781 of 3,781 | | 0 runs split, 0 moved |
 
-### Bars on the reduced core (commits e5143cd and d04c180)
+### Bars on the reduced core (RTL and tool of commit 029bcd8)
+
+Both branches from one placed database in the development build (`make ci-reduced`, `make cpu-reduced-base`),
+signoff's timing, layout, logic and decks groups run with the limits of commit 029bcd8, figures from
+`flow/scripts/bars.py` (`runs/cpu-reset.md`). The reduced core has one baseline here; the noise in brackets is
+the spread of the reduced baselines at commit e5143cd.
 
 | bar | base (noise) | ndft | state |
 |---|---|---|---|
 | 1 balance: longest chain, L = 95 | 99 | 95 | met |
-| 2 shift hold SS / FF (ps) | 35.9 / 8.8 | 22.2 / 10.0 | met, by the tool's repair |
-| 3 func setup SS (ps) | 19.6 (19.4) | 9.2 | within noise |
-| 3 func hold SS / FF, functional endpoints (ps) | 39.6 / 8.8 (0.2 / 1.0) | 38.9 / 10.9 | FF met; SS 0.7 below, beyond the noise |
-| 3 area (um2) | 1,739.5 (5.2) | 1,697.8 | met (-2.4%) |
-| 4 trace, shift simulation, replay, equivalence | | pass | met |
-| signoff timing, layout, logic | | 18 checks pass, size fails | known issue 5 |
+| 2 shift hold SS / FF, with the scan inputs (ps) | 34.5 / 10.8 | 22.1 / 9.6 | met: no violation |
+| 3 func setup SS (ps) | 11.1 (19.4) | 6.7 | within noise |
+| 3 func hold SS / FF, functional endpoints (ps) | 39.7 / 12.0 (0.2 / 1.0) | 39.3 / 15.0 | FF met; SS 0.4 below, beyond the old noise, at 39 ps of slack (known issue 20) |
+| 3 area (um2) | 1,741.8 (5.2) | 1,701.6 | met (-2.3%) |
+| 3 router violations | 0 | 0 | met |
+| 4 trace, proof, shift simulation, replays | | 12 passed | met |
+| 4 equivalence with scan off (signoff logic) | pass | pass | met |
+| signoff timing, layout, logic, decks | 21 passed | 21 passed | met; frozen and antenna not applicable |
 
 ## Known issues
 
@@ -195,8 +209,8 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    seeds with the bars above (`runs/release-2.0.md`). The drop's set was lost with the machine before it
    finished; it was started again from a clean clone of commit 49bfba8, beside `make cpu-release` (the release
    1.0 core with the 2.0 tool), and finished on all three seeds with the bars above (the baseline of seed 2
-   routed again alone after the kernel killed its route for memory). The core's set was stopped to leave the
-   drop its slot, started again, and had not finished when this was written (it resumes from its stamps). In that run the baselines' stitches of one work folder raced for one partial
+   routed again alone after the kernel killed its route for memory). The core's set was lost with the machine before it finished; with the RTL change of commit 029bcd8 both
+   sets were started again (item 28). In that run the baselines' stitches of one work folder raced for one partial
    Liberty file, and the baseline of seed 3 failed; commit b30df2b fixes the race, and that branch was run again
    alone.
 2. The post-route ECO can stop in detailed routing with DRT-1231 (a pin without an access point) on a net that it
@@ -218,7 +232,8 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    it with that element (commit 2523b7b, 15 tests from the specification, the mini block's branch passing its 12
    checks); on seed 3's rerun no scan-out buffer is over the limit, and one scan input is, at 0.3218 ns (item 1). The
    baselines also miss functional setup at SS on every seed (-6.6, -17.2 and -0.03 ps).
-5. CI time: the CI run of commit 82a703a passed in 46 minutes, and a rehearsal at 818b371 from a fresh clone in
+5. CI time: the CI run of commit b282019, the first with the side parts at a lower priority, passed in 26.6
+   minutes (1,598 s), against the aim of twenty. Before it, the CI run of commit 82a703a passed in 46 minutes, and a rehearsal at 818b371 from a fresh clone in
    39.6 minutes beside two full-size release sets, against the aim of twenty. `make ci` is 165 CPU-minutes of work,
    79% of it in the reduced core's branch; its detailed route and the ECO's routed round (a whole-die detailed
    route, item 25) are the critical path, and every other part ended 27 minutes before it in the rehearsal. From
@@ -339,3 +354,22 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     with NDFT-111 when its last routed round leaves violations, writes its report (with `routing_violations` in
     the summary) and no database (review row 20, 5 engine tests that failed before the change); the release runs
     in this record were made with the tool before it (`runs/release-2.0.md`).
+28. The CPU core's RTL changed at commit 029bcd8 (core-domain reset synchronizers asserting at a clock edge,
+    `runs/cpu-reset.md`), and only the reduced core has been laid out again. `make cpu-release` and `make
+    cpu-drop-release` were started from a clean clone of that commit; under a load of 25 to 30 on 15 cores every
+    stage ran two to four times slower than in the release 1.0 run, and when this was written the core's
+    baselines of seeds 1 and 3 were routed and its tool branches were in CTS, and the drop's baselines were in
+    global routing. The full-size and drop bars above, and the signoff results on them under the narrowed crossing
+    entry, are of the RTL before the change. The reset check on the full core's synthesized netlist of the clone
+    lists no path (35 data pins reached); on the drop's it was not run.
+29. `make l2-reset-check` fails: it lists 11 memory-port flops of the L2 slice (`read_sent_index_q`,
+    `sending_word_q`, `sending_index_q`) that the slice's asynchronously asserted reset reaches and does not reset.
+    Each is read only behind a flag that the reset clears and is loaded at the edge that sets it, and nothing in the
+    slice survives its reset, so the value is never used; this was read from the RTL, not proved. The slice was
+    not changed, since a change needs its release set again.
+30. The reset check counts a register as reset when either value of the asynchronous register's outputs holds its
+    data pin constant, or when the same net clears it asynchronously; a register cleared through a buffered copy
+    of that net is not recognized and would be listed. `make crossing-plant` is not in CI (two signoff runs of
+    about a minute each on the reduced layout). The least reset length of three `core_clk` cycles comes from a
+    zero-delay sweep of a bench copy outside the tree; the committed bench runs at the rated clocks only, where
+    four `bus_clk` cycles always cover three of `core_clk`.

@@ -97,3 +97,29 @@ reset failed in the same way, and two `core_clk` cycles were enough. Runs with `
 and the pin edge on a falling `bus_clk` edge failed the bench's port check in the step of the assertion, a race
 of the bench's check with the asynchronous clear of the ports; with the edge 0.1 ns later they pass. The drop
 configuration was not run.
+
+## Layouts
+
+The reduced core was laid out again with the RTL and tool of commit 029bcd8 in the development build (`make
+ci-reduced`, 12 of the tool's checks passed; `make cpu-reduced-base`), and signoff's timing, layout, logic and
+decks groups passed 21 checks on each branch under the narrowed crossing entry (frozen and antenna not
+applicable). From `flow/scripts/bars.py`:
+
+| figure | base | ndft |
+|---|---:|---:|
+| area (um2) | 1,741.8 | 1,701.6 |
+| func setup SS (ps) | 11.1 | 6.7 |
+| func hold SS / FF (ps) | 39.7 / 12.0 | 39.3 / 15.0 |
+| shift hold SS / FF, with the scan inputs (ps) | 34.5 / 10.8 | 22.1 / 9.6 |
+| shift setup SS, chains' own endpoints (ps) | 1,790.4 | 1,803.1 |
+| router violations | 0 | 0 |
+
+The stock stitcher's longest chain is 99 and the tool's 95 (L = 95, 1,516 flops chained, as before the change,
+since the new plain stages are left off).
+
+`make cpu-release` and `make cpu-drop-release` were started from a clean clone of commit 029bcd8, each with three
+branches at a time and one pool of three detailed-route slots. A scripting slip held the drop's set back until
+the core's set had run 80 minutes. With both sets, the reduced core's runs and the sweep above on 15 cores (load
+25 to 30), the core's CTS took 90 minutes and its global routing 55, against 7 to 12 and 15 in the release 1.0
+run. After five hours the core's baselines of seeds 1 and 3 were routed and its tool branches were in CTS, and
+the drop's baselines were in global routing, so neither set has figures yet.
