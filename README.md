@@ -106,7 +106,7 @@ RTL before it; their release sets with the new RTL were started and had not fini
 | ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; the reorder guards functional setup; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft restitch (netlist drops) | built; runs in `make ci` on a drop of the mini block through the clock-tree pass with 10 checks (141 of 152 flops kept, 140 on their old chain in order, 1 moved), and through routing and the ECO with 12 checks in `make mini-drop`; on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; on the committed seed the drop's tool branch meets bars 1, 2 and 4 beside its baseline, 1.6% smaller, with functional setup -8.4 ps against -5.4 and a total beyond the noise, see known issue 7; in the release checkout the restitch gives the same figures on all three placement seeds. A probe of the built command found six faults, each with a failing case (review rows 14 to 19); all six are fixed with 13 tests from the specification, and the fixed engine writes the release run's plan, SCANDEF, STIL and edits byte for byte on the drop's three seeds | `runs/restitch-mini.md`, `runs/cpu-drop.md`, `doc/design_review.rst` |
 | ndft fix-hold --eco --func-hold-margin | built; restores functional hold after routing to the flow's margin; full size, release run: worst functional hold at FF 3.1 to 14.6 ps (seed 1) and 13.3 to 14.7 ps (seed 3) | `runs/cpu-func-hold.md` |
-| unit tests | 1,808 passed in a fresh clone at commit 818b371 (CI rehearsal); without the OpenROAD fix-hold test of `make test-clocktree-openroad` | `runs/ci.md` |
+| unit tests | 1,833 passed at commit dbe336d in the development checkout, with the reset check's 20; 1,808 passed in a fresh clone at commit 818b371 (CI rehearsal); without the OpenROAD fix-hold test of `make test-clocktree-openroad` | `runs/ci.md` |
 | planted faults | in `make ci`: F001, F002, F004 and F005 caught, F003 equivalent (rehearsal at c9d4615) | `runs/faults.md` |
 | user guide | written, and followed from a clean checkout on the mini block | `doc/user_guide.rst` |
 | L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; release set run on three seeds from a clean clone: the tool branch meets bars 1 to 4 beside the baseline of each seed, whole-die DRC not finished (below, known issues 21 and 23) | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md`, `runs/release-2.0.md` |
