@@ -121,5 +121,6 @@ since the new plain stages are left off).
 branches at a time and one pool of three detailed-route slots. A scripting slip held the drop's set back until
 the core's set had run 80 minutes. With both sets, the reduced core's runs and the sweep above on 15 cores (load
 25 to 30), the core's CTS took 90 minutes and its global routing 55, against 7 to 12 and 15 in the release 1.0
-run. After five hours the core's baselines of seeds 1 and 3 were routed and its tool branches were in CTS, and
+run. After five hours the core's baselines of seeds 1 and 3 were routed, the baseline of seed 2 was in detailed
+routing, the tool branch of seed 1 in global routing, that of seed 2 in CTS and that of seed 3 not started, and
 the drop's baselines were in global routing, so neither set has figures yet.
