@@ -360,7 +360,7 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     stage ran two to four times slower than in the release 1.0 run. When this was written the core's baselines of
     seeds 1 and 3 were routed, the baseline of seed 2 was in detailed routing, the tool branch of seed 1 in global
     routing after its clock-tree pass, that of seed 2 in CTS and that of seed 3 not started, and the drop's
-    baselines were in global routing. The full-size and drop bars above, and the signoff results on them under the narrowed crossing
+    baselines of seeds 1 and 2 in global routing and that of seed 3 in detailed routing. The full-size and drop bars above, and the signoff results on them under the narrowed crossing
     entry, are of the RTL before the change. The reset check on the full core's synthesized netlist of the clone
     lists no path (35 data pins reached); on the drop's it was not run.
 29. `make l2-reset-check` fails: it lists 11 memory-port flops of the L2 slice (`read_sent_index_q`,

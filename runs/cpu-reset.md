@@ -123,4 +123,5 @@ the core's set had run 80 minutes. With both sets, the reduced core's runs and t
 25 to 30), the core's CTS took 90 minutes and its global routing 55, against 7 to 12 and 15 in the release 1.0
 run. After five hours the core's baselines of seeds 1 and 3 were routed, the baseline of seed 2 was in detailed
 routing, the tool branch of seed 1 in global routing, that of seed 2 in CTS and that of seed 3 not started, and
-the drop's baselines were in global routing, so neither set has figures yet.
+the drop's baselines of seeds 1 and 2 were in global routing and that of seed 3 in detailed routing, so neither
+set has figures yet.
