@@ -232,8 +232,9 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    it with that element (commit 2523b7b, 15 tests from the specification, the mini block's branch passing its 12
    checks); on seed 3's rerun no scan-out buffer is over the limit, and one scan input is, at 0.3218 ns (item 1). The
    baselines also miss functional setup at SS on every seed (-6.6, -17.2 and -0.03 ps).
-5. CI time: the CI run of commit b282019, the first with the side parts at a lower priority, passed in 26.6
-   minutes (1,598 s), against the aim of twenty. Before it, the CI run of commit 82a703a passed in 46 minutes, and a rehearsal at 818b371 from a fresh clone in
+5. CI time: the CI run of commit 91cc355 passed in 47.7 minutes (2,859 s), against the aim of twenty; what CI
+   prints for a passing run is not kept, so which part grew is not known. That of commit b282019, the first with
+   the side parts at a lower priority, passed in 26.6 minutes (1,598 s). Before it, the CI run of commit 82a703a passed in 46 minutes, and a rehearsal at 818b371 from a fresh clone in
    39.6 minutes beside two full-size release sets, against the aim of twenty. `make ci` is 165 CPU-minutes of work,
    79% of it in the reduced core's branch; its detailed route and the ECO's routed round (a whole-die detailed
    route, item 25) are the critical path, and every other part ended 27 minutes before it in the rehearsal. From
@@ -362,7 +363,8 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     routing after its clock-tree pass, that of seed 2 in CTS and that of seed 3 not started, and the drop's
     baselines of seeds 1 and 2 in global routing and that of seed 3 in detailed routing. The full-size and drop bars above, and the signoff results on them under the narrowed crossing
     entry, are of the RTL before the change. The reset check on the full core's synthesized netlist of the clone
-    lists no path (35 data pins reached); on the drop's it was not run.
+    lists no path (35 data pins reached), and `make cpu-drop-reset-check` on the drop's synthesized netlist of
+    commit 91cc355 lists none either (35 data pins reached).
 29. `make l2-reset-check` fails: it lists 11 memory-port flops of the L2 slice (`read_sent_index_q`,
     `sending_word_q`, `sending_index_q`) that the slice's asynchronously asserted reset reaches and does not reset.
     Each is read only behind a flag that the reset clears and is loaded at the edge that sets it, and nothing in the

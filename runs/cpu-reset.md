@@ -31,6 +31,7 @@ reduced core). On the synthesized netlists:
 | reduced core, RTL of b282019 | 6 | 1,987 | 1,420 (718 from `u_core_reset_sync`, 702 from `u_link_reset_sync`) |
 | reduced core, RTL of 029bcd8 | 2 | 27 | 0 |
 | full core, RTL of 029bcd8 (release clone) | 2 | 35 | 0 |
+| drop (third data-cache way), commit 91cc355 (`make cpu-drop-reset-check`) | 2 | 35 | 0 |
 | L2 slice | 2 | 1,152 | 11 |
 
 Before the fix the list holds every flop that the issue names, for example
