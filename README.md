@@ -92,9 +92,10 @@ The L2 slice and the core after the drop have the same branch targets, named `l2
 
 Figures come from the run records in `runs/`, each of which names the commit of the files it ran. From commit
 029bcd8 the CPU core's two core-domain reset synchronizers assert at a clock edge (`runs/cpu-reset.md`). The
-reduced core's bars below come from that RTL. The full-size core's and the drop's bars come from layouts of the
-RTL before it; their release sets with the new RTL were started and had not finished when this was written
-(known issue 28).
+reduced core's bars below come from that RTL, and so do the full-size core's on the committed seed, from the
+release set run in a clone of commit 029bcd8. The full-size core's tool branches of seeds 2 and 3 and the drop's
+tool branches with the new RTL had not finished when this was written, so the drop's bars are still of the RTL
+before it (known issue 28).
 
 | part | state | evidence |
 |---|---|---|
@@ -111,28 +112,32 @@ RTL before it; their release sets with the new RTL were started and had not fini
 | user guide | written, and followed from a clean checkout on the mini block | `doc/user_guide.rst` |
 | L2 cache slice | specified, protocol model-checked (`make model`), RTL, self-checking testbench (`make tb-l2`); flow and signoff configuration written, slice clock 1.9 ns, sources frozen before the tool's first run; release set run on three seeds from a clean clone: the tool branch meets bars 1 to 4 beside the baseline of each seed, whole-die DRC not finished (below, known issues 21 and 23) | `doc/l2_slice.rst`, `doc/testbench_l2.rst`, `runs/l2.md`, `runs/l2-freeze.md`, `runs/release-2.0.md` |
 
-### Bars on the full-size core (release run at commit 6fdd7bc)
+### Bars on the full-size core (RTL of commit 029bcd8, committed seed)
 
-The release run (`runs/release-1.0.md`) built everything from an empty folder with `make cpu-release` and
-finished on all three placement seeds. Slacks in ps from signoff at SS and FF with the 5% derate, from
-`flow/scripts/bars.py`. Functional figures leave out the scan inputs and the lockup latch's input; shift hold is
-read with them. Noise is the spread over the run's three baselines.
+From `runs/cpu-reset.md`: `make cpu-release` in a clone of commit 029bcd8, resumed from its stamps; the tool
+branch and the baseline of seed 1 have finished, and the baseline of seed 3 gives the second baseline for the
+noise. Slacks in ps from signoff at SS and FF with the 5% derate, from `flow/scripts/bars.py`. Functional figures
+leave out the scan inputs and the lockup latch's input; shift hold is read with them. Noise is the spread of the
+baselines of seeds 1 and 3.
 
-| bar | base / ndft seed 1 | base / ndft seed 2 | base / ndft seed 3 | noise | state |
-|---|---:|---:|---:|---:|---|
-| 1 longest chain (L = 237) | 244 / 237 | 244 / 237 | 244 / 237 | | met |
-| 2 shift hold SS / FF | 36.5 / 7.9, 23.2 / 9.5 | 31.8 / 9.0, 24.1 / 9.5 | 35.5 / 7.4, 25.6 / 9.5 | 4.8 / 1.6 | met: no violation |
-| 2 shift setup SS, chains' own endpoints | 1,790.1 / 1,769.6 | 1,742.9 / 1,811.1 | 1,813.6 / 1,804.1 | 70.7 | met |
-| 3 func setup SS, worst (total) | -6.6 (-8.5) / 1.8 (0) | -17.2 (-56.4) / 3.1 (0) | -0.0 / 2.8 (0) | 17.2 | met |
-| 3 func hold FF | 7.9 / 14.6 | 9.0 / 11.4 | 7.4 / 14.7 | 1.6 | met |
-| 3 area (um2) | 5,261.9 / 5,164.3 | 5,290.6 / 5,185.6 | 5,279.1 / 5,180.0 | 28.7 | met (-1.9 to -2.0%) |
-| 3 router violations | 0 / 0 | 0 / 0 | 0 / 0 | | met |
-| 3 DRC | signoff's drc passes | passes | passes | | whole-die deck on seed 1 only (known issue 3) |
-| 4 trace, shift simulation, replays | 12 passed | 12 passed | 12 passed | | met |
-| 4 equivalence with scan off (signoff logic) | pass | pass | pass | | met |
+| bar | base / ndft seed 1 | base seed 3 | noise | state |
+|---|---:|---:|---:|---|
+| 1 longest chain (L = 237) | 244 / 237 | 244 | | met |
+| 2 shift hold SS / FF | 34.1 / 7.8, 24.0 / 9.5 | 36.7 / 9.4 | 2.5 / 1.6 | met: no violation |
+| 2 shift setup SS, chains' own endpoints | 1,803.5 / 1,753.1 | 1,806.7 | 3.2 | met |
+| 3 func setup SS, worst (total) | -8.7 (-60.5) / 6.9 (0) | -2.0 (-3.8) | 6.7 (56.6) | met |
+| 3 func hold FF | 7.8 / 14.6 | 9.4 | 1.6 | met |
+| 3 area (um2) | 5,283.2 / 5,189.1 | 5,323.7 | 40.4 | met (-1.8%) |
+| 3 router violations | 0 / 0 | 0 | | met |
+| 3 DRC | signoff's drc passes | passes | | whole-die deck not run on this layout (known issue 3) |
+| 4 trace, proof, shift simulation, replays | 12 passed | | | met |
+| 4 equivalence with scan off (signoff logic) | pass / pass | pass | | met |
 
-signoff failed electrical on the tool branches of seeds 1 and 3 and on the baselines of seeds 1 and 3, and slack
-on every baseline; seed 2's tool branch passed all 21 checks it ran (known issue 4).
+signoff under the narrowed crossing entry: the tool branch passes 20 checks and fails clocks alone (clock slew at
+TT 62.2 ps against 60 at three clock pins of `u_biu.u_rsp_fifo`, from the stock clock tree); the baseline of seed 1
+fails slack, electrical (31 pins) and clocks (79.9 ps at the same pins), and that of seed 3 slack and electrical
+(175 pins); crossings passes on all three (known issue 31). The release run of the RTL before commit 029bcd8 on
+all three seeds, at commit 6fdd7bc, is in `runs/release-1.0.md`.
 
 ### Bars on the L2 slice (release 2.0 run, clone of commit e45dcb7)
 
@@ -200,8 +205,8 @@ the spread of the reduced baselines at commit e5143cd.
 
 Each item gives its reason. Missed targets, failing tests and parts not yet built are all listed here.
 
-1. The release run at commit 6fdd7bc finished on all three seeds; the README's core bars come from that commit.
-   The one tool change since, the scan-out buffer's placement (commit 2523b7b), was run again on seed 3 of the
+1. The release run at commit 6fdd7bc finished on all three seeds, with the RTL before commit 029bcd8; the
+   README's core bars now come from the new RTL's layout of the committed seed (item 28). The one tool change since, the scan-out buffer's placement (commit 2523b7b), was run again on seed 3 of the
    release 1.0 core only (`runs/cpu-sobuf.md`): no scan-out buffer is over the slew limit any more, one scan
    input is over by 1.8 ps, and functional setup at SS moved from +2.8 to -12.0 ps, inside the 17.2 ps of rerun
    noise. Seeds 1 and 2 were not rerun with it. Release 2 is not finished. `make l2-release` ran on a clean clone of
@@ -356,15 +361,17 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     the summary) and no database (review row 20, 5 engine tests that failed before the change); the release runs
     in this record were made with the tool before it (`runs/release-2.0.md`).
 28. The CPU core's RTL changed at commit 029bcd8 (core-domain reset synchronizers asserting at a clock edge,
-    `runs/cpu-reset.md`), and only the reduced core has been laid out again. `make cpu-release` and `make
-    cpu-drop-release` were started from a clean clone of that commit; under a load of 25 to 30 on 15 cores every
-    stage ran two to four times slower than in the release 1.0 run. When this was written the core's baselines of
-    seeds 1 and 3 were routed, the baseline of seed 2 was in detailed routing, the tool branch of seed 1 in global
-    routing after its clock-tree pass, that of seed 2 in CTS and that of seed 3 not started, and the drop's
-    baselines of seeds 1 and 2 in global routing and that of seed 3 in detailed routing. The full-size and drop bars above, and the signoff results on them under the narrowed crossing
-    entry, are of the RTL before the change. The reset check on the full core's synthesized netlist of the clone
-    lists no path (35 data pins reached), and `make cpu-drop-reset-check` on the drop's synthesized netlist of
-    commit 91cc355 lists none either (35 data pins reached).
+    `runs/cpu-reset.md`). The reduced core and the full-size core's committed seed (tool branch and baseline) are
+    laid out again with it, and the full-size core's baseline of seed 3. In the clone of that commit, `make
+    cpu-release` and `make cpu-drop-release` were resumed from their stamps by priority, since both sets together
+    are about 145 CPU-hours and did not fit in the time: the full-size core's baseline of seed 2 and tool branches
+    of seeds 2 and 3 are routed globally and wait for detailed routing; the drop's baseline of seed 1 is routed and
+    signed off (it fails slack, -6.1 ps, and electrical, 16 pins), its tool branch of seed 1 was in the post-route
+    ECO, and its seeds 2 and 3 were in CTS and global routing when this was written. The drop's bars above are of
+    the RTL before the change, and the full-size core's seeds 2 and 3 with the new RTL have no figures. The reset
+    check lists no path on the full core's synthesized netlist of the clone (35 data pins reached), and `make
+    cpu-drop-reset-check` on the drop's synthesized netlist of commit 91cc355 lists none either (35 data pins
+    reached).
 29. `make l2-reset-check` fails: it lists 11 memory-port flops of the L2 slice (`read_sent_index_q`,
     `sending_word_q`, `sending_index_q`) that the slice's asynchronously asserted reset reaches and does not reset.
     Each is read only behind a flag that the reset clears and is loaded at the edge that sets it, and nothing in the
@@ -376,3 +383,7 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     about a minute each on the reduced layout). The least reset length of three `core_clk` cycles comes from a
     zero-delay sweep of a bench copy outside the tree; the committed bench runs at the rated clocks only, where
     four `bus_clk` cycles always cover three of `core_clk`.
+31. signoff's clocks check fails on the full-size core's tool branch of the new RTL (commit 029bcd8, seed 1): clock
+    slew at TT is 62.2 ps against 60 at three clock pins of the response FIFO (`u_biu.u_rsp_fifo.read_bin_q_reg`),
+    on the stock clock tree, which the tool does not change. The baseline of the same seed fails it at the same
+    pins with 79.9 ps. It was not mended.

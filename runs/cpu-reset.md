@@ -118,11 +118,86 @@ applicable). From `flow/scripts/bars.py`:
 The stock stitcher's longest chain is 99 and the tool's 95 (L = 95, 1,516 flops chained, as before the change,
 since the new plain stages are left off).
 
+### Full-size core and drop: runs in the clone of commit 029bcd8
+
 `make cpu-release` and `make cpu-drop-release` were started from a clean clone of commit 029bcd8, each with three
 branches at a time and one pool of three detailed-route slots. A scripting slip held the drop's set back until
 the core's set had run 80 minutes. With both sets, the reduced core's runs and the sweep above on 15 cores (load
 25 to 30), the core's CTS took 90 minutes and its global routing 55, against 7 to 12 and 15 in the release 1.0
-run. After five hours the core's baselines of seeds 1 and 3 were routed, the baseline of seed 2 was in detailed
-routing, the tool branch of seed 1 in global routing, that of seed 2 in CTS and that of seed 3 not started, and
-the drop's baselines of seeds 1 and 2 were in global routing and that of seed 3 in detailed routing, so neither
-set has figures yet.
+run. After five hours the core's baselines of seeds 1 and 3 were routed, and the rest stopped with the session.
+
+The next run resumed both sets from their stamps in the same clone. The first restart ran both sets at once and
+was stopped after half an hour, since one stop command ended both makes (they shared a process group); the stages
+they were in ran again. Both sets together were estimated at about 145 CPU-hours from the first run's stage times (a tool
+branch of the core about 14), more than the time left, so the branches then ran by priority, each group in a make of its own
+with its own scheduling priority and route slots:
+
+| group | branches | priority | route slots |
+|---|---|---|---|
+| first | core: tool branch of seed 1; drop: tool branch and baseline of seed 1 | nice 0 | three, in the clone's pool |
+| second | core: baseline of seed 2, tool branches of seeds 2 and 3 | nice 10 | one, held back while the first group routed |
+| third | drop: baselines of seeds 2 and 3, tool branches of seeds 2 and 3 | nice 15 | the same one |
+
+With three routes and ECOs of the first group, a signoff run and the second group's first route, free memory fell
+to 1 GB of 47, and the second group was stopped with its stages up to global routing kept; the third was stopped
+for the same reason once and started again for its stages before detailed routing.
+
+Stage times of the core's committed seed (`flow/scripts/stage_report.py`; the baseline's from the first run):
+
+| stage | base (min) | ndft (min) | ndft figures |
+|---|---:|---:|---|
+| cts | 36.0 | 17.0 | |
+| reorder, fix-hold | | 7.1, 8.6 | scan wire estimate 8,486 um; 227 delay cells, 0 shift paths failing |
+| grt | 66.5 | 41.1 | |
+| route | 129.0 | 91.8 | 0 DRC; 202,547 and 200,422 um of wire |
+| eco | | 133.8 | 3 routed rounds, 78 delay cells (5.45 um2), 0 shift paths failing, 0 routing violations |
+| final | 12.0 | 7.5 | setup SS -25.9 / 6.9, hold FF 7.8 / 14.6 (the flow's own report) |
+
+The ECO's functional-hold part added 18 cells; three endpoints stay within the 0.5 ps that a round leaves below
+the 15 ps margin (worst 14.6 ps at FF). The tool's checks on the routed branch: 12 passed.
+
+signoff's timing, layout, logic and decks groups under the narrowed crossing entry, on the committed seed
+(`flow/scripts/bars.py`, scan inputs and the lockup latch's input left out):
+
+| figure | base | ndft |
+|---|---|---|
+| area (um2) | 5,283.2 | 5,189.1 |
+| router | 0 | 0 |
+| func SS setup (ps) | -8.7 | 6.9 |
+| func SS setup_tns (ps) | -60.5 | 0.0 |
+| func SS hold (ps) | 40.4 | 40.2 |
+| func SS hold_tns (ps) | 0.0 | 0.0 |
+| func SS latch_setup | 0 | 0 |
+| func FF setup (ps) | 275.0 | 279.2 |
+| func FF setup_tns (ps) | 0.0 | 0.0 |
+| func FF hold (ps) | 7.8 | 14.6 |
+| func FF hold_tns (ps) | 0.0 | 0.0 |
+| func FF latch_setup | 0 | 0 |
+| shift SS setup (ps) | 109.8 | 142.1 |
+| shift SS setup_tns (ps) | 0.0 | 0.0 |
+| shift SS hold (ps) | 40.4 | 40.2 |
+| shift SS hold_tns (ps) | 0.0 | 0.0 |
+| shift SS latch_setup | 0 | 0 |
+| shift SS chain_setup (ps) | 1803.5 | 1753.1 |
+| shift FF setup (ps) | 543.0 | 556.2 |
+| shift FF setup_tns (ps) | 0.0 | 0.0 |
+| shift FF hold (ps) | 7.8 | 14.6 |
+| shift FF hold_tns (ps) | 0.0 | 0.0 |
+| shift FF latch_setup | 0 | 0 |
+| shift FF chain_setup (ps) | 1889.4 | 1851.8 |
+
+With the scan inputs, shift hold is 34.1 / 7.8 ps (SS / FF) on the baseline and 24.0 / 9.5 on the tool branch;
+the baseline of seed 3 gives 36.7 / 9.4, area 5,323.7 um2 and functional setup -2.0 ps (-3.8 in all). Longest
+chain 244 on the baselines, 237 (L) on the tool branch.
+
+| branch | signoff |
+|---|---|
+| base, seed 1 | 18 passed; fails slack (-8.7 ps, 19 endpoints), clocks (clock slew at TT 79.9 ps, 3 pins of `u_biu.u_rsp_fifo`), electrical (31 pins) |
+| base, seed 3 | 19 passed; fails slack (-2.0 ps, 2 endpoints), electrical (175 pins) |
+| ndft, seed 1 | 20 passed; fails clocks (clock slew at TT 62.2 ps, 3 pins of `u_biu.u_rsp_fifo`) |
+
+crossings, drc, rtl and equiv pass on all three. The picture `cpu-full-ndft-placement.png` is this tool branch's
+final placement (`flow/scripts/placement_png.py`).
+
+The drop's baseline of seed 1 routed with 0 DRC and signoff passed 19 checks, failing slack (-6.1 ps, 7
+endpoints) and electrical (16 pins); its tool branch of seed 1 was in the post-route ECO when this was written.
