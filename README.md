@@ -92,10 +92,9 @@ The L2 slice and the core after the drop have the same branch targets, named `l2
 
 Figures come from the run records in `runs/`, each of which names the commit of the files it ran. From commit
 029bcd8 the CPU core's two core-domain reset synchronizers assert at a clock edge (`runs/cpu-reset.md`). The
-reduced core's bars below come from that RTL, and so do the full-size core's on the committed seed, from the
-release set run in a clone of commit 029bcd8. The full-size core's tool branches of seeds 2 and 3 and the drop's
-tool branches with the new RTL had not finished when this was written, so the drop's bars are still of the RTL
-before it (known issue 28).
+reduced core's bars below come from that RTL, and so do the full-size core's and the drop's on the committed
+seed, from the release sets run in a clone of commit 029bcd8. Their other two seeds with the new RTL had not
+finished when this was written (known issue 28).
 
 | part | state | evidence |
 |---|---|---|
@@ -105,7 +104,7 @@ before it (known issue 28).
 | ndft stitch, replay, trace, simgen | built; run on both configurations | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
 | ndft func-paths | built; proves every scan input of both configurations false in functional mode | `doc/specification.rst` |
 | ndft reorder, fix-hold, fix-hold --eco | built and called by the CPU flow's tool branch; the reorder guards functional setup; shift hold met at both sizes by the tool's own repair | `runs/cpu-reduced.md`, `runs/cpu-full.md` |
-| ndft restitch (netlist drops) | built; runs in `make ci` on a drop of the mini block through the clock-tree pass with 10 checks (141 of 152 flops kept, 140 on their old chain in order, 1 moved), and through routing and the ECO with 12 checks in `make mini-drop`; on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; on the committed seed the drop's tool branch meets bars 1, 2 and 4 beside its baseline, 1.6% smaller, with functional setup -8.4 ps against -5.4 and a total beyond the noise, see known issue 7; in the release checkout the restitch gives the same figures on all three placement seeds. A probe of the built command found six faults, each with a failing case (review rows 14 to 19); all six are fixed with 13 tests from the specification, and the fixed engine writes the release run's plan, SCANDEF, STIL and edits byte for byte on the drop's three seeds | `runs/restitch-mini.md`, `runs/cpu-drop.md`, `doc/design_review.rst` |
+| ndft restitch (netlist drops) | built; runs in `make ci` on a drop of the mini block through the clock-tree pass with 10 checks (141 of 152 flops kept, 140 on their old chain in order, 1 moved), and through routing and the ECO with 12 checks in `make mini-drop`; on the CPU core's cache-way drop, restitched from the release 1.0 SCANDEF: 3,781 of 3,781 kept flops on their old chain in order, 386 new, 0 moved, 0 runs split, longest chain 261 = L; on the committed seed, with the RTL of commit 029bcd8, the drop's tool branch meets bars 1, 2 and 4 beside its baseline, 1.5% smaller, with functional setup -20.2 ps against -6.1, beyond the noise, see known issue 7; in the release checkout the restitch gives the same figures on all three placement seeds. A probe of the built command found six faults, each with a failing case (review rows 14 to 19); all six are fixed with 13 tests from the specification, and the fixed engine writes the release run's plan, SCANDEF, STIL and edits byte for byte on the drop's three seeds | `runs/restitch-mini.md`, `runs/cpu-drop.md`, `doc/design_review.rst` |
 | ndft fix-hold --eco --func-hold-margin | built; restores functional hold after routing to the flow's margin; full size, release run: worst functional hold at FF 3.1 to 14.6 ps (seed 1) and 13.3 to 14.7 ps (seed 3) | `runs/cpu-func-hold.md` |
 | unit tests | 1,833 passed at commit dbe336d in the development checkout, with the reset check's 20; 1,808 passed in a fresh clone at commit 818b371 (CI rehearsal); without the OpenROAD fix-hold test of `make test-clocktree-openroad` | `runs/ci.md` |
 | planted faults | in `make ci`: F001, F002, F004 and F005 caught, F003 equivalent (rehearsal at c9d4615) | `runs/faults.md` |
@@ -162,25 +161,33 @@ read with them. Noise is the spread over the run's three baselines.
 signoff fails slack only on every tool branch (-5.6, -2.0 and -2.3 ps). The baselines fail slack on seeds 1 and
 3, and the baseline of seed 1 also fails electrical (42 slew pins).
 
-### Bars on the core after the drop (release 2.0 rerun, clone of commit 49bfba8)
+### Bars on the core after the drop (RTL of commit 029bcd8, committed seed)
 
-From `runs/release-2.0.md`: `make cpu-drop-release` finished on all three seeds (tables in
-`runs/release-2.0/cpu-drop-tables.md`). Slacks in ps from signoff at SS and FF with the 5% derate, from
+From `runs/cpu-reset.md`: `make cpu-drop-release` in a clone of commit 029bcd8, resumed from its stamps; the tool
+branch and the baseline of seed 1 have finished. Slacks in ps from signoff at SS and FF with the 5% derate, from
 `flow/scripts/bars.py`. Functional figures leave out the scan inputs and the lockup latch's input; shift hold is
-read with them. Noise is the spread of the three baselines.
+read with them. With one baseline of the new RTL there is no noise figure of its own; the spread of the three
+baselines of the RTL before it was 11.1 ps (total 20.7 ps) in functional setup and 112.2 um2 in area.
 
-| bar | base / ndft seed 1 | base / ndft seed 2 | base / ndft seed 3 | noise | state |
-|---|---:|---:|---:|---:|---|
-| 1 longest chain (L = 261) | 271 / 261 | 271 / 261 | 271 / 261 | | met |
-| 2 shift hold SS / FF | 33.4 / 5.4, 25.3 / 9.5 | 23.6 / 8.0, 22.2 / 9.6 | 26.4 / 8.5, 30.5 / 9.5 | 9.8 / 3.1 | met: no violation |
-| 3 func setup SS, worst (total) | -5.4 (-20.7) / -8.4 (-111.1) | 1.2 (0) / -27.5 (-548.0) | 5.7 (0) / -0.4 (-0.4) | 11.1 (20.7) | met on seed 3 only; seeds 1 (total) and 2 beyond the noise (known issue 7) |
-| 3 func hold FF | 5.4 / 15.0 | 9.3 / 14.6 | 8.5 / 14.2 | 3.9 | met |
-| 3 area (um2) | 5,678.0 / 5,588.2 | 5,565.8 / 5,474.9 | 5,589.7 / 5,496.6 | 112.2 | met (-1.6 to -1.7%) |
-| 3 router violations | 0 / 0 | 0 / 102 by the ECO's own route report (signoff's figure 0) | 0 / 0 | | not met on seed 2 (known issue 27) |
-| 3 DRC | signoff's drc passes | passes | passes | | whole-die deck not run (known issue 23) |
-| 4 trace, proof, shift simulation, replays | 12 passed | 12 passed | 12 passed | | met |
-| 4 equivalence with scan off (signoff logic) | pass | pass | pass | | met |
-| kept flops on their old chain in order | 3,781 of 3,781 | 3,781 of 3,781 | 3,781 of 3,781 | | 0 runs split, 0 moved |
+| bar | base / ndft seed 1 | state |
+|---|---:|---|
+| 1 longest chain (L = 261) | 271 / 261 | met |
+| 2 shift hold SS / FF | 26.6 / 9.1, 20.4 / 9.5 | met: no violation |
+| 2 shift setup SS, chains' own endpoints | 1,720.7 / 1,638.9 | met |
+| 3 func setup SS, worst (total) | -6.1 (-31.6) / -20.2 (-239.8) | not met: beyond the old noise (known issue 7) |
+| 3 func hold FF | 9.1 / 15.4 | met |
+| 3 area (um2) | 5,705.6 / 5,617.6 | met (-1.5%) |
+| 3 router violations | 0 / 0 | met |
+| 3 DRC | signoff's drc passes | whole-die deck not run (known issue 23) |
+| 4 trace, proof, shift simulation, replays | 12 passed | met |
+| 4 equivalence with scan off (signoff logic) | pass / pass | met |
+| kept flops on their old chain in order | 3,781 of 3,781 | 386 new, 0 runs split, 0 moved |
+
+signoff under the narrowed crossing entry: the tool branch passes 19 checks and fails slack (-20.2 ps, 50
+endpoints) and electrical (two scan inputs at the heads of kept runs, 0.3273 and 0.3223 ns against 0.32); the
+baseline passes 19 and fails slack (-6.1 ps, 7 endpoints) and electrical (16 pins); crossings and clocks pass on
+both. The release 2.0 rerun of the RTL before commit 029bcd8 on all three seeds, from commit 49bfba8, is in
+`runs/release-2.0.md` and `runs/release-2.0/cpu-drop-tables.md`.
 
 ### Bars on the reduced core (RTL and tool of commit 029bcd8)
 
@@ -276,7 +283,10 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
    endpoints) with 9 pins over the slew limit and 102 routing violations left by its ECO (item 27). Against the
    three baselines' noise of 11.1 ps (total 20.7 ps), the totals of both finished pairs and seed 2's worst slack
    are beyond it, so bar 3's functional setup is not met on seeds 1 and 2; on seed 3 the tool branch ends at
-   -0.4 ps against +5.7, inside the noise (`runs/release-2.0.md`).
+   -0.4 ps against +5.7, inside the noise (`runs/release-2.0.md`). With the RTL of commit 029bcd8 the committed
+   seed's tool branch ends at -20.2 ps (total -239.8, 50 endpoints) against -6.1 (-31.6) on its baseline, again
+   beyond the noise, with two scan inputs at kept runs' heads over the slew limit (0.3273 and 0.3223 ns)
+   (`runs/cpu-reset.md`).
 8. The planted faults' sharing of the reduced flow's early stages rests on the flow's stamps naming every file a
    stage reads; no drawn row uses it yet (`tests/faults/README.md`).
 9. signoff reports a setup slack of exactly 0.0 for the tool branch in every mode, because the lockup latch
@@ -361,15 +371,14 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     the summary) and no database (review row 20, 5 engine tests that failed before the change); the release runs
     in this record were made with the tool before it (`runs/release-2.0.md`).
 28. The CPU core's RTL changed at commit 029bcd8 (core-domain reset synchronizers asserting at a clock edge,
-    `runs/cpu-reset.md`). The reduced core and the full-size core's committed seed (tool branch and baseline) are
-    laid out again with it, and the full-size core's baseline of seed 3. In the clone of that commit, `make
-    cpu-release` and `make cpu-drop-release` were resumed from their stamps by priority, since both sets together
-    are about 145 CPU-hours and did not fit in the time: the full-size core's baseline of seed 2 and tool branches
-    of seeds 2 and 3 are routed globally and wait for detailed routing; the drop's baseline of seed 1 is routed and
-    signed off (it fails slack, -6.1 ps, and electrical, 16 pins), its tool branch of seed 1 was in the post-route
-    ECO, and its seeds 2 and 3 were in CTS and global routing when this was written. The drop's bars above are of
-    the RTL before the change, and the full-size core's seeds 2 and 3 with the new RTL have no figures. The reset
-    check lists no path on the full core's synthesized netlist of the clone (35 data pins reached), and `make
+    `runs/cpu-reset.md`). The reduced core, and the full-size core's and the drop's committed seed (tool branch
+    and baseline), are laid out again with it, as is the full-size core's baseline of seed 3. In the clone of
+    that commit, `make cpu-release` and `make cpu-drop-release` were resumed from their stamps by priority, since
+    both sets together were estimated at about 145 CPU-hours, more than the time left. Not finished: the
+    full-size core's baseline of seed 2 (in detailed routing) and its tool branches of seeds 2 and 3 (routed
+    globally), and the drop's seeds 2 and 3 (in CTS and global routing). So neither configuration has the rerun
+    noise of the new RTL, and the release tables (`make cpu-release-tables`) are not written. The reset check
+    lists no path on the full core's synthesized netlist of the clone (35 data pins reached), and `make
     cpu-drop-reset-check` on the drop's synthesized netlist of commit 91cc355 lists none either (35 data pins
     reached).
 29. `make l2-reset-check` fails: it lists 11 memory-port flops of the L2 slice (`read_sent_index_q`,

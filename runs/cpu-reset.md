@@ -199,5 +199,59 @@ chain 244 on the baselines, 237 (L) on the tool branch.
 crossings, drc, rtl and equiv pass on all three. The picture `cpu-full-ndft-placement.png` is this tool branch's
 final placement (`flow/scripts/placement_png.py`).
 
-The drop's baseline of seed 1 routed with 0 DRC and signoff passed 19 checks, failing slack (-6.1 ps, 7
-endpoints) and electrical (16 pins); its tool branch of seed 1 was in the post-route ECO when this was written.
+The drop's committed seed (tool branch restitched from the release 1.0 chains, `flow/cpu/release-1.0`):
+
+| stage | base (min) | ndft (min) | ndft figures |
+|---|---:|---:|---|
+| cts | 90.7 | 45.1 | |
+| reorder, fix-hold | | 6.2, 8.6 | scan wire estimate 39,737 um; 549 delay cells, 0 shift paths failing |
+| grt | 123.1 | 48.7 | |
+| route | 85.8 | 98.4 | 0 DRC; 238,793 and 264,433 um of wire |
+| eco | | 121.8 | 2 routed rounds and a third with nothing to route, 129 delay cells (9.30 um2), 0 shift paths failing, 0 routing violations |
+| final | 11.9 | 6.0 | setup SS -6.1 / -20.2, hold FF 9.1 / 15.4 (the flow's own report) |
+
+The restitch kept 3,781 of 3,781 flops on their old chain in order (17 kept runs, none split or moved), with 386
+new and 1 removed, longest chain 261 (L) against the stock stitcher's 271. The tool's checks: 12 passed.
+signoff, as for the core:
+
+| figure | base | ndft |
+|---|---|---|
+| area (um2) | 5,705.6 | 5,617.6 |
+| router | 0 | 0 |
+| func SS setup (ps) | -6.1 | -20.2 |
+| func SS setup_tns (ps) | -31.6 | -239.8 |
+| func SS hold (ps) | 38.7 | 39.3 |
+| func SS hold_tns (ps) | 0.0 | 0.0 |
+| func SS latch_setup | 0 | 0 |
+| func FF setup (ps) | 275.8 | 275.0 |
+| func FF setup_tns (ps) | 0.0 | 0.0 |
+| func FF hold (ps) | 9.1 | 15.4 |
+| func FF hold_tns (ps) | 0.0 | 0.0 |
+| func FF latch_setup | 0 | 0 |
+| shift SS setup (ps) | 141.1 | 138.1 |
+| shift SS setup_tns (ps) | 0.0 | 0.0 |
+| shift SS hold (ps) | 38.7 | 39.3 |
+| shift SS hold_tns (ps) | 0.0 | 0.0 |
+| shift SS latch_setup | 0 | 0 |
+| shift SS chain_setup (ps) | 1720.7 | 1638.9 |
+| shift FF setup (ps) | 567.9 | 594.6 |
+| shift FF setup_tns (ps) | 0.0 | 0.0 |
+| shift FF hold (ps) | 9.1 | 15.4 |
+| shift FF hold_tns (ps) | 0.0 | 0.0 |
+| shift FF latch_setup | 0 | 0 |
+| shift FF chain_setup (ps) | 1818.1 | 1757.7 |
+
+With the scan inputs, shift hold is 26.6 / 9.1 ps (SS / FF) on the baseline and 20.4 / 9.5 on the tool branch.
+
+| branch | signoff |
+|---|---|
+| base, seed 1 | 19 passed; fails slack (-6.1 ps, 7 endpoints), electrical (16 pins) |
+| ndft, seed 1 | 19 passed; fails slack (-20.2 ps, 50 endpoints, total -239.8), electrical (2 scan inputs, 0.3273 and 0.3223 ns) |
+
+crossings, clocks, drc and equiv pass on both. The tool branch misses functional setup beyond the noise of the
+old RTL's three baselines (11.1 ps), as the release 2.0 rerun of the old RTL did on seeds 1 and 2; the worst
+endpoint is `u_dcache.state_q_reg[6]/D` from `m_result_q_reg[5]`. The picture `cpu-drop-ndft-placement.png` is
+this tool branch's final placement.
+
+When this was written, the core's baseline of seed 2 was in detailed routing, its tool branches of seeds 2 and 3
+were routed globally and waiting for a route slot, and the drop's seeds 2 and 3 were in CTS and global routing.
