@@ -376,7 +376,7 @@ Each item gives its reason. Missed targets, failing tests and parts not yet buil
     that commit, `make cpu-release` and `make cpu-drop-release` were resumed from their stamps by priority, since
     both sets together were estimated at about 145 CPU-hours, more than the time left. Not finished: the
     full-size core's baseline of seed 2 (in detailed routing) and its tool branches of seeds 2 and 3 (routed
-    globally), and the drop's seeds 2 and 3 (in CTS and global routing). So neither configuration has the rerun
+    globally), and the drop's seeds 2 and 3 (routed globally). So neither configuration has the rerun
     noise of the new RTL, and the release tables (`make cpu-release-tables`) are not written. The reset check
     lists no path on the full core's synthesized netlist of the clone (35 data pins reached), and `make
     cpu-drop-reset-check` on the drop's synthesized netlist of commit 91cc355 lists none either (35 data pins

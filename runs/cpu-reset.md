@@ -254,4 +254,5 @@ endpoint is `u_dcache.state_q_reg[6]/D` from `m_result_q_reg[5]`. The picture `c
 this tool branch's final placement.
 
 When this was written, the core's baseline of seed 2 was in detailed routing, its tool branches of seeds 2 and 3
-were routed globally and waiting for a route slot, and the drop's seeds 2 and 3 were in CTS and global routing.
+were routed globally and waiting for a route slot, and the drop's baselines and tool branches of seeds 2 and 3
+were routed globally, waiting for detailed routing.
